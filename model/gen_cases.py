@@ -383,8 +383,12 @@ def write_run(run):
     write_words(os.path.join(folder, "stim.hex"), run.words + [1 << 19], 5)
 
     register_words = []
-    for (cycle, address, data), response in zip(run.writes, result.responses):
-        register_words.append(cycle << 48 | response << 76 | address << 32 | data)
+    for (cycle, address, data), response, status in zip(run.writes, result.responses, result.status_before):
+        word = cycle << 48 | response << 76 | address << 32 | data
+        # mark a STATUS write with the error bits it must find
+        if address == model.STATUS:
+            word |= 1 << 46 | status << 44
+        register_words.append(word)
     write_words(os.path.join(folder, "regs.hex"), register_words + [1 << 79], 20)
 
     if run.events:
@@ -798,6 +802,10 @@ def run_errors(bits):
     def good_frame():
         run.idle_until(run.frame(image(), period=ERROR_PERIOD))
 
+    def clear_status():
+        run.write(model.STATUS, 3)
+        run.idle(WRITE_CYCLES + WRITE_MARGIN)
+
     def rows(pixels, count, start=None):
         start = run.cycle if start is None else start
         for row in range(count):
@@ -814,6 +822,7 @@ def run_errors(bits):
     run.frame(image(), period=ERROR_PERIOD)
     run.idle_until(run.starts[-1] + 3 * ERROR_PERIOD + WRITE_MARGIN)
     good_frame()
+    clear_status()
 
     # a ninth line inside the flush, then a stray line after it
     run.frame(image(), period=ERROR_PERIOD)
@@ -823,11 +832,13 @@ def run_errors(bits):
     run.line(image()[1])
     run.idle(3 * ERROR_PERIOD + WRITE_MARGIN)
     good_frame()
+    clear_status()
 
     # early start of frame at the start of row 5; it begins a good frame
     start = rows(image(), 5)
     run.idle_until(start + 5 * ERROR_PERIOD)
     good_frame()
+    clear_status()
 
     # source stops in row 3 at pixel 12, start of frame 1000 cycles later
     start = rows(image(), 3)
@@ -835,6 +846,7 @@ def run_errors(bits):
     run.line(image()[3][:12], last_index=-1)
     run.idle(1000)
     good_frame()
+    clear_status()
 
     # 40 idle cycles inside the last line
     pixels = image()
@@ -848,10 +860,8 @@ def run_errors(bits):
     end = model.flush_end(last_start, last_start - ERROR_PERIOD, tlast, ERROR_WIDTH)
     run.idle_until(end + WRITE_MARGIN)
     good_frame()
+    clear_status()
 
-    # clear both status bits; only line errors follow
-    run.write(model.STATUS, 3)
-    run.idle(WRITE_CYCLES + WRITE_MARGIN)
 
     # row 3 starts 15 idle cycles after the tlast of row 2
     pixels = image()
@@ -863,6 +873,7 @@ def run_errors(bits):
         run.line(pixels[row])
     run.idle(3 * ERROR_PERIOD + WRITE_MARGIN)
     good_frame()
+    clear_status()
 
     # tlast at pixel 20 of row 4, the source carries on
     pixels = image()
@@ -874,6 +885,7 @@ def run_errors(bits):
         run.line(pixels[row])
     run.idle(3 * ERROR_PERIOD + WRITE_MARGIN)
     good_frame()
+    clear_status()
 
     # no tlast on pixel 31 of row 6; the line runs on to 40 pixels
     pixels = image()
@@ -884,6 +896,7 @@ def run_errors(bits):
     run.line(pixels[7])
     run.idle(3 * ERROR_PERIOD + WRITE_MARGIN)
     good_frame()
+    clear_status()
 
     run.finish()
     return run

@@ -557,6 +557,7 @@ class RunResult:
         self.frame_error = 0
         self.frames = []
         self.responses = []
+        self.status_before = []
 
 
 def simulate(stimulus, writes=(), events=(), bits=DEFAULT_EIGEN_BITS):
@@ -567,6 +568,7 @@ def simulate(stimulus, writes=(), events=(), bits=DEFAULT_EIGEN_BITS):
     pending_writes = sorted(enumerate(writes), key=lambda item: (item[1][0], item[0]))
     pending_events = sorted(events)
     responses = [None] * len(writes)
+    status_before = [None] * len(writes)
     blocked_until = -1
     write_index = 0
     event_index = 0
@@ -589,6 +591,7 @@ def simulate(stimulus, writes=(), events=(), bits=DEFAULT_EIGEN_BITS):
         # apply register writes that may start here
         while write_index < len(pending_writes) and pending_writes[write_index][1][0] <= cycle:
             position, (start, address, data) = pending_writes[write_index]
+            status_before[position] = registers.line_error | registers.frame_error << 1
             responses[position] = registers.write(address, data)
             write_index += 1
 
@@ -605,6 +608,7 @@ def simulate(stimulus, writes=(), events=(), bits=DEFAULT_EIGEN_BITS):
     result.line_error = registers.line_error
     result.frame_error = registers.frame_error
     result.responses = responses
+    result.status_before = status_before
     return result
 
 

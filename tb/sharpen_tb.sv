@@ -662,7 +662,19 @@ module sharpen_tb;
 
   task automatic case_write(input int index);
     logic [79:0] record;
+    logic [31:0] status;
     record = regs[index];
+
+    // Check the error bits that a marked STATUS write is about to clear
+    if (record[46]) begin
+      read_status(status);
+      if (status[1:0] !== record[45:44])
+        fail($sformatf("STATUS error bits are %02b before the write at stimulus cycle %0d, expected %02b",
+                       status[1:0], record[75:48], record[45:44]));
+      else
+        $display("[%s] cycle %0d: STATUS error bits %02b as expected", test_name, cycle, status[1:0]);
+    end
+
     write_register(record[43:32], record[31:0], 4'hF, 0, int'(record[77:76]));
   endtask
 

@@ -6,7 +6,7 @@ import math
 import os
 import sys
 
-DEFAULT_EIGEN_BITS = 10
+DEFAULT_EIGEN_BITS = 12
 
 WIDE_TAPS = (1, 4, 6, 4, 1)
 NARROW_TAPS = (0, 1, 2, 1, 0)

@@ -1,7 +1,7 @@
 // Gain and output
 
 module gain_output #(
-  parameter int EIGEN_BITS = 10
+  parameter int EIGEN_BITS = 12
 ) (
   input  logic                  clk,
   input  logic                  unit_clk,

@@ -1,7 +1,7 @@
 // Pixel datapath
 
 module pixel_path #(
-  parameter int EIGEN_BITS = 10
+  parameter int EIGEN_BITS = 12
 ) (
   input  logic         clk,
   input  logic         unit_clk,

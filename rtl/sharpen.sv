@@ -1,7 +1,7 @@
 // Sharpening stage top
 
 module sharpen #(
-  parameter int EIGEN_BITS = 10
+  parameter int EIGEN_BITS = 12
 ) (
   input  logic        core_clk,
   input  logic        axi_clk,

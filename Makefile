@@ -1,0 +1,143 @@
+# Sharpening stage build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+EIGEN_BITS ?= 12
+NUM_THREADS ?= 8
+BUILD_DIR ?= build/sharpen
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_DIR := flow
+SDC_FILE := constraints/sharpen_func.sdc
+SHIFT_SDC_FILE := constraints/sharpen_shift.sdc
+
+# Outline of the strip and macro columns, in um
+DIE_WIDTH ?= 3500
+DIE_HEIGHT ?= 875
+CORE_INSET ?= 16.8
+MACRO_GAP ?= 20
+
+# Placement and clock tree settings
+PLACE_DENSITY ?= 0.60
+SCAN_STRIPE ?= 40
+CTS_CLUSTER_SIZE ?= 8
+CTS_CLUSTER_DIAMETER ?= 60
+CTS_BUF_DISTANCE ?= 100
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+
+export EIGEN_BITS NUM_THREADS BUILD_DIR FLOW_HOME PLATFORM_DIR FLOW_DIR SDC_FILE SHIFT_SDC_FILE
+export DIE_WIDTH DIE_HEIGHT CORE_INSET MACRO_GAP PLACE_DENSITY SCAN_STRIPE
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE RTL_FILES
+
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+LOGS := $(BUILD_DIR)/logs
+SETUP := $(FLOW_DIR)/setup.tcl $(SDC_FILE)
+
+.PHONY: synth floorplan pdn place cts route final flow-ci check-floorplan clean FORCE
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+place: $(BUILD_DIR)/4_place.odb
+cts: $(BUILD_DIR)/5_cts.odb
+route: $(BUILD_DIR)/6_route.odb
+final: $(BUILD_DIR)/7_final.gds
+
+# Stage stamps hold a hash of the stage's scripts and settings, and are rewritten only
+# when that hash changes, so a stage reruns only when its inputs do.
+define stamp
+	@mkdir -p $(LOGS)
+	@{ cat $(1); echo "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD_DIR)/1_synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(FLOW_DIR)/synth.tcl,$(EIGEN_BITS) $(RTL_FILES))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
+	yosys -q -l $(LOGS)/1_synth.log -c $(FLOW_DIR)/synth.tcl
+	@grep -E "Chip area|cells$$" $(BUILD_DIR)/synth_stat.txt | tail -2
+
+$(BUILD_DIR)/2_floorplan.stamp: FORCE
+	$(call stamp,$(SETUP) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_replace.tcl,$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_INSET) $(MACRO_GAP))
+
+# Run-time copies of the SRAM views
+# The kit gives the SRAM output limit as 6.4e-14 on a picofarad scale, which stops the
+# resizer, so the flow reads copies with the intended 0.064 pF.
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(BUILD_DIR)/lib/$(SRAM)_$(corner).lib)
+
+$(BUILD_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	@mkdir -p $(dir $@)
+	sed -E 's/(max_capacitance *: *)"6\.4e-14"/\1"0.064"/' $< > $@
+	grep -q 'max_capacitance *: *"0.064"' $@
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/2_floorplan.stamp $(SRAM_LIBS)
+	$(OPENROAD) $(FLOW_DIR)/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+$(BUILD_DIR)/3_pdn.stamp: FORCE
+	$(call stamp,$(SETUP) $(FLOW_DIR)/pdn.tcl,)
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_pdn.stamp
+	$(OPENROAD) $(FLOW_DIR)/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
+
+$(BUILD_DIR)/4_1_global.stamp: FORCE
+	$(call stamp,$(SETUP) $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl,$(PLACE_DENSITY) $(SCAN_STRIPE))
+
+$(BUILD_DIR)/4_1_global.odb: $(BUILD_DIR)/3_pdn.odb $(BUILD_DIR)/4_1_global.stamp
+	$(OPENROAD) $(FLOW_DIR)/global_place.tcl 2>&1 | tee $(LOGS)/4_1_global.log
+
+$(BUILD_DIR)/4_place.stamp: FORCE
+	$(call stamp,$(SETUP) $(FLOW_DIR)/place.tcl,)
+
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/4_1_global.odb $(BUILD_DIR)/4_place.stamp
+	$(OPENROAD) $(FLOW_DIR)/place.tcl 2>&1 | tee $(LOGS)/4_place.log
+
+$(BUILD_DIR)/5_cts.stamp: FORCE
+	$(call stamp,$(SETUP) $(FLOW_DIR)/cts.tcl,$(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUF_DISTANCE))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb $(BUILD_DIR)/5_cts.stamp
+	$(OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
+
+$(BUILD_DIR)/6_route.stamp: FORCE
+	$(call stamp,$(SETUP) $(FLOW_DIR)/route.tcl,)
+
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/6_route.stamp
+	$(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/6_route.log
+
+$(BUILD_DIR)/7_final.stamp: FORCE
+	$(call stamp,$(SETUP) $(FLOW_DIR)/finish.tcl,)
+
+$(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/7_final.stamp
+	$(OPENROAD) $(FLOW_DIR)/finish.tcl 2>&1 | tee $(LOGS)/7_final.log
+
+# GDS from the final DEF by KLayout, with the platform's technology and the kit's GDS
+# The SRAM views carry empty placeholder cells, which the merge is told to accept.
+SRAM_PLACEHOLDERS := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM).lef \
+	  --reference-dir $(BUILD_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(BUILD_DIR)/7_final.gds: $(BUILD_DIR)/7_final.odb $(BUILD_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(SRAM_PLACEHOLDERS)' klayout -zz -rd design_name=sharpen \
+	  -rd in_def=$(BUILD_DIR)/7_final.def -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(SRAM).gds" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/7_gds.log
+
+# Synthesis through global placement with the layout and constraint checks
+flow-ci: $(BUILD_DIR)/4_1_global.odb
+	$(OPENROAD) $(FLOW_DIR)/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks.log
+	$(MAKE) check-floorplan ODB=$(BUILD_DIR)/4_1_global.odb
+
+ODB ?= $(BUILD_DIR)/4_place.odb
+check-floorplan:
+	ODB=$(ODB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -141,3 +141,25 @@ check-floorplan:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Continuous integration: model and cases, bench and mutants, flow through global placement
+SIGNOFF_CONFIG := signoff/sharpen.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci ci-model ci-function ci-early cases
+
+cases:
+	python3 model/gen_cases.py
+
+ci-model:
+	python3 model/sharpen_model.py --selftest
+	python3 model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/ci-function
+
+ci-early: $(BUILD_DIR)/4_1_global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_1_global.odb -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/ci-early
+
+ci: ci-model ci-function flow-ci ci-early

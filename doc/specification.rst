@@ -49,8 +49,8 @@ Interfaces
 The interface specification gives the ports, the stream and bus protocols, and the register map in
 full.
 
-The parameter ``EIGEN_BITS`` (E below) sets the precision of the eigen unit. Its default is 10, and
-8 to 12 are legal. It moves the size of the block more than any other choice, and it changes
+The parameter ``EIGEN_BITS`` (E below) sets the precision of the eigen unit. The block is built at
+12, the width that comes nearest the planned cell count, and 8 to 12 are legal. It moves the size of the block more than any other choice, and it changes
 neither the latency nor any port.
 
 Data flow
@@ -429,29 +429,41 @@ at most 48 cycles, the same in all frames, and independent of E and of the setti
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
    * - Stage
      - Cycles, planned
-   * - Input register and look-ahead to column c+2
+     - Cycles, built
+   * - Input register, line-store look-ahead and the wait for column c+2
      - 3
-   * - Column filters
+     - 6
+   * - Window register, column filters, Sobel column sums
      - 2
-   * - Sobel, rounding, products
+     - 2
+   * - Horizontal sums, gradient rounding, gradient store rows
      - 3
-   * - Tensor smoothing
+     - 2
+   * - Products and tensor smoothing
+     - 3
      - 3
    * - Eigen unit
      - 16
-   * - Steering and blend
+     - 16
+   * - Threshold compare and steering
      - 5
-   * - Gain, rounding, clamp, output register
      - 4
+   * - Blend, detail and gain lookup
+     - (above)
+     - 3
+   * - Gain product and output register
+     - 4
+     - 2
    * - K
      - 36
+     - 38
 
-The filter bank runs beside the gradient path and is not in the sum. K is not measured yet. The
-workload run prints it.
+The filter bank runs beside the gradient path and is not in the sum. The built K of 38 cycles is
+the figure that the workload run of the testbench prints and checks on every beat.
 
 Gaps
 ~~~~

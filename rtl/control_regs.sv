@@ -273,13 +273,17 @@ module control_regs (
       .gated_clk (gain_clk[entry])
     );
 
+    logic [7:0] gain_byte;
+
     always_ff @(posedge gain_clk[entry] or negedge axi_rst_n) begin
       if (!axi_rst_n) begin
-        stage_gain[8 * entry +: 8] <= 8'h00;
+        gain_byte <= 8'h00;
       end else begin
-        stage_gain[8 * entry +: 8] <= s_axil_wdata[8 * (entry % 4) +: 8];
+        gain_byte <= s_axil_wdata[8 * (entry % 4) +: 8];
       end
     end
+
+    assign stage_gain[8 * entry +: 8] = gain_byte;
   end
 
   // STATUS error bits, a core event wins over a clear in the same cycle

@@ -41,7 +41,7 @@ module line_store (
     gather <= {gather_pixel, gather[35:12]};
   end
 
-  // The fourth pixel goes straight from the port register into the word.
+  // The fourth pixel joins the word straight from the column queue.
   assign input_word = {4'h0, gather_pixel,
                        4'h0, gather[35:24],
                        4'h0, gather[23:12],
@@ -49,7 +49,7 @@ module line_store (
 
   assign access = store_read | store_write;
 
-  // Cascade: each macro is rewritten with the word the one above it just read
+  // Rewrite each macro with the word that the one above it has just read
   sram_512x64 u_l0 (
     .clk     (unit_clk),
     .scan_en (scan_en),
@@ -98,6 +98,8 @@ module line_store (
   assign source[4] = select_pixel;
 
   // Clamp rows at the top and bottom of the frame
+  // Modes 1 to 4 stand for rows 3 down to 0, modes 5 and 6 for the two flush lines. The
+  // second flush line follows one that wrote nothing, so its rows come one macro newer.
   function automatic logic [2:0] row_source(input logic [2:0] mode, input int row_index);
     logic [2:0] index;
     index = 3'(row_index);

@@ -101,12 +101,12 @@ module sharpen #(
     .rst_n_out (axi_reset_n)
   );
 
-  // The stream is accepted only once the core reset has left the synchroniser.
+  // Accept the stream only once the core reset has left its synchroniser.
   assign s_axis_luma_tready = core_reset_n;
 
   // Activity gate
-  // Wake on a start of frame at the pins, so the gate is open for the edge after the
-  // port register takes it; the port register itself runs on the free clock.
+  // Wake on a start of frame at the pins, so that the gate is already open at the edge
+  // after the port register takes the beat. The port register runs on the free clock.
   assign unit_wake = (s_axis_luma_tvalid & s_axis_luma_tuser) | stream_busy | pixel_busy;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin

@@ -133,9 +133,10 @@ that covers the fix.
        flight whenever an output line is open at the abandon
      - errors (source stopping mid-line)
    * - S4
-     - Software rewrites a setting while update is set. If the write lands in the cycle of the
-       copy, the frame takes part of the old set and part of the new, and software cannot tell
-       which
+     - Update is set and a start of frame copies the settings. In the axi cycle in which the copy
+       clears update, software's next write sets it again. Either the clear wins and the new
+       request is lost, or the late clear removes it one cycle later. Software reads update as 0,
+       but the new gain is never copied
      - Moderate
      - While update is 1, writes to CONTROL, FRAME_SIZE, COHERENCE_THRESHOLD, NOISE_FLOOR,
        TRACE_SCALE and GAIN answer SLVERR and change nothing. STATUS writes are still accepted

@@ -418,6 +418,8 @@ period.
 
 The second term of the maximum keeps flush line 1 at least 16 idle cycles after the last TLAST when
 gaps have stretched the last line, so that the line store has its blanking for the read-ahead.
+The period counter saturates at 65,535 cycles, so P must not exceed that (a 1080p30 line is about
+3,700 cycles at 120 MHz). A longer period gives flush lines at 65,535-cycle spacing.
 
 Latency
 ~~~~~~~

@@ -898,6 +898,37 @@ def run_errors(bits):
     good_frame()
     clear_status()
 
+    # tlast on pixel 2 of row 4 opens no output line and gives no closing beat
+    pixels = image()
+    start = rows(pixels, 4)
+    run.idle_until(start + 4 * ERROR_PERIOD)
+    run.line(pixels[4][:3])
+    for row in range(5, ERROR_HEIGHT):
+        run.idle_until(start + row * ERROR_PERIOD)
+        run.line(pixels[row])
+    run.idle(3 * ERROR_PERIOD + WRITE_MARGIN)
+    good_frame()
+    clear_status()
+
+    # A start of frame that carries tlast still takes the copy. The threshold write after it
+    # is accepted only if update was cleared there.
+    changed = make_settings(ERROR_WIDTH, ERROR_HEIGHT, threshold=0x040, noise_floor=0, trace_scale=8,
+                            gains=distinct_gains(901))
+    run.write_settings(changed)
+    run.idle(len(setting_writes(changed)) * WRITE_CYCLES + WRITE_MARGIN)
+    pixels = image()
+    start = run.cycle
+    run.line(pixels[0][:1], user=True)
+    run.line(pixels[0][1:])
+    for row in range(1, ERROR_HEIGHT):
+        run.idle_until(start + row * ERROR_PERIOD)
+        run.line(pixels[row])
+    run.idle(WRITE_MARGIN)
+    run.write(model.COHERENCE_THRESHOLD, 0x0C0)
+    run.idle(WRITE_CYCLES + WRITE_MARGIN)
+    good_frame()
+    clear_status()
+
     run.finish()
     return run
 

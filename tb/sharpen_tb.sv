@@ -154,6 +154,7 @@ module sharpen_tb;
   bit events_done;
   bit schedule_done;
   bit stim_done;
+  bit follow_core_resets;
   longint stim_base;
   int input_pixels;
   int injected_pixels;
@@ -308,7 +309,7 @@ module sharpen_tb;
 
   // Sample every output in the middle of the core cycle
   always @(negedge core_clk) begin
-    core_out_of_reset = core_rst_n && core_release_edges >= 2;
+    core_out_of_reset = core_rst_n && (test_mode || core_release_edges >= 2);
     axi_out_of_reset = axi_rst_n && axi_release_edges >= 2;
     if (checks_on) begin
       if (s_axis_luma_tready !== core_out_of_reset)
@@ -319,7 +320,7 @@ module sharpen_tb;
         fail("an AXI4-Lite ready or valid output is high during axi reset");
 
       // Switch to the post-reset stream at a core reset
-      if (!core_rst_n && stim_running) begin
+      if (!core_rst_n && follow_core_resets) begin
         if (use_pre) $display("[%s] cycle %0d: core reset, %0d beats left before it", test_name, cycle, pre_index);
         use_pre = 1'b0;
         line_open = 1'b0;
@@ -348,6 +349,18 @@ module sharpen_tb;
   endtask
 
   // AXI4-Lite master
+  // Address, data and strobes carry random values whenever their VALID is low, which the
+  // slave must ignore.
+  function automatic void scramble_write_payload();
+    s_axil_awaddr = 12'($urandom);
+    s_axil_wdata = $urandom;
+    s_axil_wstrb = 4'($urandom);
+  endfunction
+
+  function automatic void scramble_read_payload();
+    s_axil_araddr = 12'($urandom);
+  endfunction
+
   task automatic before_axi_edge();
     do @(negedge core_clk); while (axi_clk !== 1'b0);
   endtask
@@ -382,6 +395,7 @@ module sharpen_tb;
     axi_drive_point();
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
+    scramble_write_payload();
     if (!accepted) begin
       s_axil_bready = 1'b0;
       fail($sformatf("write to %03x was not accepted", address));
@@ -446,6 +460,7 @@ module sharpen_tb;
     accepted = s_axil_arready;
     axi_drive_point();
     s_axil_arvalid = 1'b0;
+    scramble_read_payload();
     if (!accepted) begin
       s_axil_rready = 1'b0;
       fail($sformatf("read of %03x was not accepted", address));
@@ -830,12 +845,26 @@ module sharpen_tb;
   endtask
 
   // Own frame in bypass: the output equals the input
+  function automatic logic [11:0] bypass_pixel(int row, int column);
+    return 12'((row * 293 + column * 37 + (row ^ column) * 511) % 4096);
+  endfunction
+
+  // Hold the core reset low across one falling edge only, so that no rising edge sees it. In
+  // test mode every flag must then clear through its own reset, not by shifting zeros in.
+  task automatic pulse_core_reset();
+    core_rst_n = 1'b0;
+    shadow_bypass = 1'b1;
+    copy_since_core_reset = 1'b0;
+    #(period_ns / 2.0);
+    core_rst_n = 1'b1;
+  endtask
+
   task automatic drive_bypass_frame(input int width, input int height, input int blanking, input bit start_of_frame,
-                                    input bit append_expected);
+                                    input bit append_expected, input int reset_row = -1, input int reset_column = -1);
     logic [11:0] value;
     for (int row = 0; row < height; row++) begin
       for (int column = 0; column < width; column++) begin
-        value = 12'((row * 293 + column * 37 + (row ^ column) * 511) % 4096);
+        value = bypass_pixel(row, column);
         core_drive_point();
         s_axis_luma_tdata = {4'hF, value};
         s_axis_luma_tvalid = 1'b1;
@@ -845,6 +874,10 @@ module sharpen_tb;
         if (append_expected) begin
           expect_main[expect_count] = {2'b00, column == width - 1, row == 0 && column == 0, 4'h0, value};
           expect_count++;
+        end
+        if (row == reset_row && column == reset_column) begin
+          $display("[%s] cycle %0d: core reset pulse at row %0d column %0d", test_name, cycle, row, column);
+          pulse_core_reset();
         end
       end
       drive_idle(blanking);
@@ -1120,6 +1153,71 @@ module sharpen_tb;
     $display("[%s] cycle %0d: update lock, copy and STATUS checks done", test_name, cycle);
   endtask
 
+  // Core reset pulses in test mode, where the port drives every reset pin directly
+  task automatic check_test_mode_reset();
+    localparam int WIDTH = 64;
+    localparam int HEIGHT = 8;
+    localparam int BLANKING = 20;
+    logic [31:0] data;
+    int mismatches;
+    int beats_before;
+
+    // Enter test mode and stage a bypass frame
+    core_drive_point();
+    test_mode = 1'b1;
+    write_register(FRAME_SIZE, {16'(HEIGHT), 16'(WIDTH)});
+    write_register(CONTROL, 32'h0000_0001);
+    $display("[%s] cycle %0d: test mode on, bypass frame of %0d by %0d staged", test_name, cycle, WIDTH, HEIGHT);
+
+    // Pulse the reset with no frame in flight
+    core_drive_point();
+    pulse_core_reset();
+    drive_idle(4);
+    read_status(data);
+    if (data[31:16] !== 16'd0) fail($sformatf("frame_count is %0d after a reset pulse in test mode", data[31:16]));
+    if (data[9:8] !== 2'b10) fail($sformatf("STATUS reads %08x after a reset pulse in test mode", data));
+
+    // Cut a frame in row 4 while the pipeline is full of beats
+    for (int row = 0; row < HEIGHT; row++)
+      for (int column = 0; column < WIDTH; column++)
+        expect_pre[row * WIDTH + column] = {2'b00, column == WIDTH - 1, row == 0 && column == 0, 4'h0,
+                                            bypass_pixel(row, column)};
+    expect_pre[WIDTH * HEIGHT] = END_WORD;
+    pre_count = WIDTH * HEIGHT;
+    pre_index = 0;
+    pre_place = '{frame: -1, row: 0, column: -1, line_ended: 1'b0};
+    use_pre = 1'b1;
+    mismatches = beat_mismatches;
+    beats_before = beats_received;
+    drive_bypass_frame(WIDTH, HEIGHT, BLANKING, 1'b1, 1'b0, 4, 40);
+    drive_idle(3 * (WIDTH + BLANKING));
+    $display("[%s] cycle %0d: %0d beats left before the pulse, %0d after it", test_name, cycle, pre_index,
+             beats_received - beats_before - pre_index);
+    if (use_pre) fail("the reset pulse in test mode was not seen at the ports");
+    if (pre_index < 2 * WIDTH || pre_index >= 3 * WIDTH)
+      fail($sformatf("%0d beats left before the reset pulse, expected rows 0 and 1 and part of row 2", pre_index));
+    read_status(data);
+    if (data[31:16] !== 16'd0 || data[9:8] !== 2'b10 || data[1:0] !== 2'b00)
+      fail($sformatf("STATUS reads %08x after a reset pulse inside a frame", data));
+
+    // Check that the next frame comes out whole
+    drive_bypass_frame(WIDTH, HEIGHT, BLANKING, 1'b1, 1'b1);
+    drive_idle(40);
+    wait_for_drain();
+    if (beat_index != expect_count)
+      fail($sformatf("%0d beats after the reset pulse, expected %0d", beat_index - (expect_count - WIDTH * HEIGHT),
+                     WIDTH * HEIGHT));
+    if (beat_mismatches != mismatches) fail("beats around the reset pulse differ from the bypass frames");
+    read_status(data);
+    if (data[31:16] !== 16'd1 || data[9:8] !== 2'b10 || data[1:0] !== 2'b00)
+      fail($sformatf("STATUS reads %08x after the frame that follows the reset pulse", data));
+
+    // Leave test mode
+    core_drive_point();
+    test_mode = 1'b0;
+    $display("[%s] cycle %0d: test-mode reset checks done", test_name, cycle);
+  endtask
+
   // End of run checks
   task automatic check_end_of_run();
     logic [31:0] data;
@@ -1167,6 +1265,7 @@ module sharpen_tb;
     checks_on = 1'b0;
     stim_running = 1'b0;
     stim_done = 1'b0;
+    follow_core_resets = 1'b0;
     stim_base = 0;
     input_pixels = 0;
     injected_pixels = 0;
@@ -1202,14 +1301,12 @@ module sharpen_tb;
     s_axis_luma_tvalid = 1'b0;
     s_axis_luma_tuser = 1'b0;
     s_axis_luma_tlast = 1'b0;
-    s_axil_awaddr = 12'd0;
     s_axil_awvalid = 1'b0;
-    s_axil_wdata = 32'd0;
-    s_axil_wstrb = 4'd0;
     s_axil_wvalid = 1'b0;
     s_axil_bready = 1'b0;
-    s_axil_araddr = 12'd0;
     s_axil_arvalid = 1'b0;
+    scramble_write_payload();
+    scramble_read_payload();
     s_axil_rready = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -1261,6 +1358,7 @@ module sharpen_tb;
     // Stimulus, register writes and resets side by side
     stim_base = cycle + 1;
     stim_running = 1'b1;
+    follow_core_resets = 1'b1;
     fork
       begin
         drive_stimulus();
@@ -1284,6 +1382,7 @@ module sharpen_tb;
     $display("[%s] cycle %0d: output drained, %0d beats checked in %0d frames", test_name, cycle, beats_received, frames_seen);
     check_end_of_run();
     if (test_name == "registers") check_update_and_status();
+    if (test_name == "core_reset") check_test_mode_reset();
 
     // Figures
     if (test_name == "workload") begin

@@ -157,9 +157,18 @@ ci-model:
 	git diff --exit-code --stat -- tests/cases
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/ci-function
 
 ci-early: $(BUILD_DIR)/4_1_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_1_global.odb -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/ci-early
 
 ci: ci-model ci-function flow-ci ci-early
+
+# Scan shift through every chain, and the four-state check after reset
+.PHONY: scan-sim xcheck
+
+scan-sim:
+	DB=$(DB) scripts/scan_shift_sim.sh
+
+xcheck:
+	scripts/four_state_sim.sh

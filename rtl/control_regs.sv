@@ -361,8 +361,13 @@ module control_regs (
     .gated_clk (rdata_clk)
   );
 
-  always_ff @(posedge rdata_clk) begin
-    s_axil_rdata <= read_value;
+  // Reset the read data so that the bus never shows an unknown value after reset
+  always_ff @(posedge rdata_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      s_axil_rdata <= '0;
+    end else begin
+      s_axil_rdata <= read_value;
+    end
   end
 
   // Copy handshake (core_clk)

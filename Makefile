@@ -172,3 +172,31 @@ scan-sim:
 
 xcheck:
 	scripts/four_state_sim.sh
+
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC
+HANDOFF := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := slow typ fast
+
+.PHONY: handoff signoff
+
+$(HANDOFF)/sharpen_%.lib: $(BUILD_DIR)/7_final.odb $(FLOW_DIR)/handoff.tcl
+	@mkdir -p $(HANDOFF)
+	CORNER=$* $(OPENROAD) $(FLOW_DIR)/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$*.log
+
+handoff: $(BUILD_DIR)/7_final.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sharpen_$(corner).lib)
+	cp $(BUILD_DIR)/7_final.gds $(HANDOFF)/sharpen.gds
+	cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# Sign-off: rebuild to GDS, run the sign-off command in both modes, then the project's
+# own checks. Every check runs even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS := scan-sim xcheck power gated-flops isolation utilization
+
+signoff: $(BUILD_DIR)/7_final.gds
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/sharpen || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: all checks passed"

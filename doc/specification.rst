@@ -307,7 +307,7 @@ product of [1 2 1] and [1 2 1].
 Eigen unit
 ~~~~~~~~~~
 
-The unit takes the tensor of one pixel per cycle and returns its results exactly 16 cycles later
+The unit takes the tensor of one pixel per cycle and returns its results exactly 20 cycles later
 for every E from 8 to 12. It contains two squarers (dn^2, en^2), one square root, two reciprocals
 (inv_r, inv_t) and three multipliers (dn inv_r, en inv_r, rn inv_t).
 
@@ -450,22 +450,25 @@ at most 48 cycles, the same in all frames, and independent of E and of the setti
      - 3
    * - Eigen unit
      - 16
-     - 16
+     - 20
    * - Threshold compare and steering
      - 5
-     - 4
+     - 5
    * - Blend, detail and gain lookup
      - (above)
-     - 3
+     - 4
    * - Gain product and output register
      - 4
-     - 2
+     - 3
    * - K
      - 36
-     - 38
+     - 45
 
-The filter bank runs beside the gradient path and is not in the sum. The built K of 38 cycles is
-the figure that the workload run of the testbench prints and checks on every beat.
+The filter bank runs beside the gradient path and is not in the sum. The built K of 45 cycles is
+the figure that the workload run of the testbench prints and checks on every beat. The eigen unit,
+the blend and the gain product are four, two and one cycles deeper than planned, because the
+first routed layout missed the period in their reciprocal steps and multipliers. That leaves
+3 cycles of the 48-cycle limit.
 
 Gaps
 ~~~~

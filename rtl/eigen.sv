@@ -1,7 +1,8 @@
 // Tensor eigen unit
 
 module eigen #(
-  parameter int EIGEN_BITS = 12
+  parameter int EIGEN_BITS = 12,
+  parameter int LATENCY    = 20
 ) (
   input  logic                         clk,
   input  logic                         unit_clk,
@@ -20,31 +21,34 @@ module eigen #(
 );
 
   localparam int E             = EIGEN_BITS;
-  localparam int STAGES        = 16;
+  localparam int STAGES        = 20;
   localparam int ROOT_BITS     = E + 1;
   localparam int EXTRA_BITS    = (E % 2 == 0) ? 2 : 1;
   localparam int QUOTIENT_BITS = E + 2 + EXTRA_BITS;
   localparam int DIVIDE_STEPS  = QUOTIENT_BITS / 2;
   localparam int INVERSE_BITS  = E + 2;
-  localparam int PRODUCT_SPLIT = INVERSE_BITS / 2;
-  localparam int HIGH_BITS     = INVERSE_BITS - PRODUCT_SPLIT;
+  localparam int PART_BITS     = (INVERSE_BITS + 2) / 3;
+  localparam int TOP_BITS      = INVERSE_BITS - 2 * PART_BITS;
+  localparam int HALF          = E / 2;
+  localparam int PRODUCT_BITS  = 2 * E + 6;
+  localparam int LOW_BITS      = E + 4;
   localparam int LIMIT         = 2 ** (E - 1) - 1;
 
-  // Root bits known after each stage. Later steps are wider, so they get fewer per stage.
-  function automatic int root_done(int stage);
-    case (stage)
-      4:       return 2;
-      5:       return E / 2;
-      6:       return E - 3;
-      7:       return E - 1;
-      8:       return E + 1;
+  // Root bits known after each of the seven root stages (none before the first). Later steps
+  // are wider, so they get fewer per stage.
+  function automatic int root_done(int n);
+    int left;
+    case (n)
+      0:       left = 9;
+      1:       left = 6;
+      2:       left = 4;
+      3:       left = 3;
+      4:       left = 2;
+      5:       left = 1;
+      6:       left = 0;
       default: return 0;
     endcase
-  endfunction
-
-  // Radix-4 steps in the n-th of four division stages
-  function automatic int divide_count(int n);
-    return (DIVIDE_STEPS + 3 - n) / 4;
+    return (ROOT_BITS > left) ? ROOT_BITS - left : 0;
   endfunction
 
   // count leading zeros of a 21-bit value
@@ -68,6 +72,10 @@ module eigen #(
     end
     return value;
   endfunction
+
+  if (LATENCY != STAGES) begin : latency_check
+    $error("eigen: LATENCY must be %0d", STAGES);
+  end
 
   // Stage valids and gated clocks
   logic [STAGES:1]   valid;
@@ -153,13 +161,13 @@ module eigen #(
     s2_total_zero       <= s1_total == '0;
   end
 
-  // Stage 3: round, square and triple the divisor
+  // Stage 3: round, split the squares and triple the divisor
   logic signed [E+1:0] s3_dn;
   logic signed [E+1:0] s3_en;
-  logic [2*E-1:0]      s3_square_d;
-  logic [2*E-1:0]      s3_square_e;
-  logic [E:0]          s3_correction_d;
-  logic [E:0]          s3_correction_e;
+  logic [2*E-1:0]      s3_outer_d;
+  logic [2*E-1:0]      s3_outer_e;
+  logic [E:0]          s3_cross;
+  logic [E+1:0]        s3_correction;
   logic [E:0]          s3_total;
   logic [E+2:0]        s3_total_triple;
 
@@ -167,6 +175,12 @@ module eigen #(
   logic signed [E+2:0] rounded_e;
   logic [E+1:0]        folded_d;
   logic [E+1:0]        folded_e;
+  logic [E-HALF-1:0]   high_d;
+  logic [HALF-1:0]     low_d;
+  logic [E-HALF-1:0]   high_e;
+  logic [HALF-1:0]     low_e;
+  logic [E:0]          correction_d;
+  logic [E:0]          correction_e;
   logic [E+1:0]        rounded_total;
   logic [E:0]          total_normalised;
 
@@ -179,28 +193,47 @@ module eigen #(
   assign rounded_total    = {1'b0, s2_scaled_total} + 1'b1;
   assign total_normalised = rounded_total[E+1:1];
 
+  // Square v in halves: v^2 = high^2 * 2^(2 HALF) + low^2 + high * low * 2^(HALF+1).
+  // The two squares do not overlap, so they are stored side by side.
+  assign high_d = folded_d[E:HALF+1];
+  assign low_d  = folded_d[HALF:1];
+  assign high_e = folded_e[E:HALF+1];
+  assign low_e  = folded_e[HALF:1];
+
+  assign correction_d = folded_d[0] ? {folded_d[E:1], 1'b1} : '0;
+  assign correction_e = folded_e[0] ? {folded_e[E:1], 1'b1} : '0;
+
   always_ff @(posedge stage_clk[3]) begin
     s3_dn           <= rounded_d[E+2:1];
     s3_en           <= rounded_e[E+2:1];
-    s3_square_d     <= folded_d[E:1] * folded_d[E:1];
-    s3_square_e     <= folded_e[E:1] * folded_e[E:1];
-    s3_correction_d <= folded_d[0] ? {folded_d[E:1], 1'b1} : '0;
-    s3_correction_e <= folded_e[0] ? {folded_e[E:1], 1'b1} : '0;
+    s3_outer_d      <= {(2*(E-HALF))'(high_d * high_d), (2*HALF)'(low_d * low_d)};
+    s3_outer_e      <= {(2*(E-HALF))'(high_e * high_e), (2*HALF)'(low_e * low_e)};
+    s3_cross        <= (E+1)'(high_d * low_d) + (E+1)'(high_e * low_e);
+    s3_correction   <= (E+2)'(correction_d) + (E+2)'(correction_e);
     s3_total        <= total_normalised;
     s3_total_triple <= (E+3)'({total_normalised, 1'b0}) + (E+3)'(total_normalised);
   end
 
-  // Stages 4 to 8: square root of dn^2 + en^2
-  logic [2*ROOT_BITS-1:0] radicand_pipe  [3:8];
-  logic [ROOT_BITS-1:0]   root_pipe      [3:8];
-  logic [ROOT_BITS:0]     remainder_pipe [3:8];
+  // Stage 4: sum of squares
+  logic [2*ROOT_BITS-1:0] s4_radicand;
 
-  assign radicand_pipe[3]  = (2*ROOT_BITS)'(s3_square_d) + (2*ROOT_BITS)'(s3_square_e) +
-                             (2*ROOT_BITS)'(s3_correction_d) + (2*ROOT_BITS)'(s3_correction_e);
-  assign root_pipe[3]      = '0;
-  assign remainder_pipe[3] = '0;
+  always_ff @(posedge stage_clk[4]) begin
+    s4_radicand <= (2*ROOT_BITS)'(s3_outer_d) + (2*ROOT_BITS)'(s3_outer_e) +
+                   ((2*ROOT_BITS)'(s3_cross) << (HALF + 1)) + (2*ROOT_BITS)'(s3_correction);
+  end
 
-  for (genvar k = 4; k <= 8; k++) begin : root_stage
+  // Stages 5 to 11: square root of dn^2 + en^2
+  logic [2*ROOT_BITS-1:0] radicand_pipe  [4:11];
+  logic [ROOT_BITS-1:0]   root_pipe      [4:11];
+  logic [ROOT_BITS:0]     remainder_pipe [4:11];
+
+  logic                   s11_round_up;
+
+  assign radicand_pipe[4]  = s4_radicand;
+  assign root_pipe[4]      = '0;
+  assign remainder_pipe[4] = '0;
+
+  for (genvar k = 5; k <= 11; k++) begin : root_stage
     logic [2*ROOT_BITS-1:0] radicand;
     logic [ROOT_BITS-1:0]   root;
     logic [ROOT_BITS:0]     remainder;
@@ -209,8 +242,8 @@ module eigen #(
 
     square_root_steps #(
       .ROOT_BITS (ROOT_BITS),
-      .FIRST     (root_done(k - 1)),
-      .COUNT     (root_done(k) - root_done(k - 1))
+      .FIRST     (root_done(k - 6)),
+      .COUNT     (root_done(k - 5) - root_done(k - 6))
     ) u_steps (
       .radicand      (radicand_pipe[k-1]),
       .root_in       (root_pipe[k-1]),
@@ -228,123 +261,183 @@ module eigen #(
     assign radicand_pipe[k]  = radicand;
     assign root_pipe[k]      = root;
     assign remainder_pipe[k] = remainder;
+
+    // decide the root rounding in the last root stage
+    if (k == 11) begin : round
+      always_ff @(posedge stage_clk[k]) begin
+        s11_round_up <= next_remainder > (ROOT_BITS+1)'(next_root);
+      end
+    end
   end
 
-  // Stage 9: round the root and triple it
-  logic [E:0]   s9_root;
-  logic [E+2:0] s9_root_triple;
-
-  logic       round_up;
-  logic [E:0] rounded_root;
-
-  assign round_up     = remainder_pipe[8] > (ROOT_BITS+1)'(root_pipe[8]);
-  assign rounded_root = root_pipe[8] + (E+1)'(round_up);
-
-  always_ff @(posedge stage_clk[9]) begin
-    s9_root        <= rounded_root;
-    s9_root_triple <= (E+3)'({rounded_root, 1'b0}) + (E+3)'(rounded_root);
-  end
-
-  // Stages 4 to 7 and 10 to 13: reciprocals of the total and of the root.
+  // Stages 4 to 11: reciprocal of the total.
   // Each divider forms floor(2^(2E+1+EXTRA_BITS) / divisor), an even number of quotient bits,
   // from the remainder 2^(E-1). rdiv(2^(2E+1), divisor) is that quotient shifted right by
   // EXTRA_BITS plus the next lower bit, which the multipliers add as one more partial product.
-  logic [E:0]               total_divisor_pipe   [3:7];
-  logic [E+2:0]             total_triple_pipe    [3:7];
-  logic [E:0]               total_remainder_pipe [3:7];
-  logic [QUOTIENT_BITS-1:0] total_quotient_pipe  [3:7];
-  logic [E:0]               root_divisor_pipe    [9:13];
-  logic [E+2:0]             root_triple_pipe     [9:13];
-  logic [E:0]               root_remainder_pipe  [9:13];
-  logic [QUOTIENT_BITS-1:0] root_quotient_pipe   [9:13];
+  logic [E:0]               total_divisor_pipe   [3:11];
+  logic [E+2:0]             total_triple_pipe    [3:11];
+  logic [E:0]               total_remainder_pipe [3:11];
+  logic [QUOTIENT_BITS-1:0] total_quotient_pipe  [3:11];
 
   assign total_divisor_pipe[3]   = s3_total;
   assign total_triple_pipe[3]    = s3_total_triple;
   assign total_remainder_pipe[3] = (E+1)'(2 ** (E - 1));
   assign total_quotient_pipe[3]  = '0;
-  assign root_divisor_pipe[9]    = s9_root;
-  assign root_triple_pipe[9]     = s9_root_triple;
-  assign root_remainder_pipe[9]  = (E+1)'(2 ** (E - 1));
-  assign root_quotient_pipe[9]   = '0;
 
-  for (genvar n = 0; n < 4; n++) begin : divide_stage
-    localparam int COUNT = divide_count(n);
+  for (genvar n = 0; n < 8; n++) begin : total_stage
+    logic [E:0]               divisor;
+    logic [E+2:0]             triple;
+    logic [E:0]               remainder;
+    logic [QUOTIENT_BITS-1:0] quotient;
 
-    logic [E:0]               total_divisor;
-    logic [E+2:0]             total_triple;
-    logic [E:0]               total_remainder;
-    logic [QUOTIENT_BITS-1:0] total_quotient;
-    logic [E:0]               total_next;
-    logic [2*COUNT-1:0]       total_digits;
-    logic [E:0]               root_divisor;
-    logic [E+2:0]             root_triple;
-    logic [E:0]               root_remainder;
-    logic [QUOTIENT_BITS-1:0] root_quotient;
-    logic [E:0]               root_next;
-    logic [2*COUNT-1:0]       root_digits;
+    if (n < DIVIDE_STEPS) begin : step
+      logic [E:0] next_remainder;
+      logic [1:0] digit;
 
-    reciprocal_steps #(
-      .DIVISOR_BITS (E + 1),
-      .COUNT        (COUNT)
-    ) u_total_steps (
-      .divisor        (total_divisor_pipe[n+3]),
-      .divisor_triple (total_triple_pipe[n+3]),
-      .remainder_in   (total_remainder_pipe[n+3]),
-      .remainder_out  (total_next),
-      .digits         (total_digits)
-    );
+      reciprocal_steps #(
+        .DIVISOR_BITS (E + 1),
+        .COUNT        (1)
+      ) u_steps (
+        .divisor        (total_divisor_pipe[n+3]),
+        .divisor_triple (total_triple_pipe[n+3]),
+        .remainder_in   (total_remainder_pipe[n+3]),
+        .remainder_out  (next_remainder),
+        .digits         (digit)
+      );
 
-    reciprocal_steps #(
-      .DIVISOR_BITS (E + 1),
-      .COUNT        (COUNT)
-    ) u_root_steps (
-      .divisor        (root_divisor_pipe[n+9]),
-      .divisor_triple (root_triple_pipe[n+9]),
-      .remainder_in   (root_remainder_pipe[n+9]),
-      .remainder_out  (root_next),
-      .digits         (root_digits)
-    );
+      always_ff @(posedge stage_clk[n+4]) begin
+        remainder <= next_remainder;
+        quotient  <= QUOTIENT_BITS'({total_quotient_pipe[n+3], digit});
+      end
+    end else begin : hold
+      always_ff @(posedge stage_clk[n+4]) begin
+        remainder <= total_remainder_pipe[n+3];
+        quotient  <= total_quotient_pipe[n+3];
+      end
+    end
 
     always_ff @(posedge stage_clk[n+4]) begin
-      total_divisor   <= total_divisor_pipe[n+3];
-      total_triple    <= total_triple_pipe[n+3];
-      total_remainder <= total_next;
-      total_quotient  <= QUOTIENT_BITS'({total_quotient_pipe[n+3], total_digits});
+      divisor <= total_divisor_pipe[n+3];
+      triple  <= total_triple_pipe[n+3];
     end
 
-    always_ff @(posedge stage_clk[n+10]) begin
-      root_divisor   <= root_divisor_pipe[n+9];
-      root_triple    <= root_triple_pipe[n+9];
-      root_remainder <= root_next;
-      root_quotient  <= QUOTIENT_BITS'({root_quotient_pipe[n+9], root_digits});
+    assign total_divisor_pipe[n+4]   = divisor;
+    assign total_triple_pipe[n+4]    = triple;
+    assign total_remainder_pipe[n+4] = remainder;
+    assign total_quotient_pipe[n+4]  = quotient;
+  end
+
+  // Stage 12: round the root and take the first reciprocal digit
+  logic [E:0]               s12_root;
+  logic [E+2:0]             s12_root_triple;
+  logic [E:0]               s12_remainder;
+  logic [QUOTIENT_BITS-1:0] s12_quotient;
+
+  logic [E:0]   root_floor;
+  logic         round_up;
+  logic [E+3:0] first_single;
+  logic [E+3:0] first_double;
+  logic [E+3:0] first_triple;
+  logic [1:0]   first_digit;
+  logic [E:0]   first_kept;
+
+  assign root_floor = root_pipe[11];
+  assign round_up   = s11_round_up;
+
+  // The first partial remainder is the constant 2^(E+1). Subtract each multiple of the
+  // rounded root as one sum with the rounding bit, so that no increment sits in front.
+  assign first_single = (E+4)'(2 ** (E + 1)) - (E+4)'(round_up) - (E+4)'(root_floor);
+  assign first_double = (E+4)'(2 ** (E + 1)) - (E+4)'({round_up, 1'b0}) - (E+4)'({root_floor, 1'b0});
+  assign first_triple = (E+4)'(2 ** (E + 1)) - (E+4)'({round_up, round_up}) -
+                        (E+4)'(root_floor) - (E+4)'({root_floor, 1'b0});
+
+  assign first_digit = !first_triple[E+3] ? 2'd3 :
+                       !first_double[E+3] ? 2'd2 :
+                       !first_single[E+3] ? 2'd1 :
+                                            2'd0;
+
+  assign first_kept = !first_triple[E+3] ? first_triple[E:0] :
+                      !first_double[E+3] ? first_double[E:0] :
+                      !first_single[E+3] ? first_single[E:0] :
+                                           (E+1)'(2 ** (E + 1));
+
+  always_ff @(posedge stage_clk[12]) begin
+    s12_root        <= root_floor + (E+1)'(round_up);
+    s12_root_triple <= (E+3)'(root_floor) + (E+3)'({root_floor, 1'b0}) + (E+3)'({round_up, round_up});
+    s12_remainder   <= first_kept;
+    s12_quotient    <= QUOTIENT_BITS'(first_digit);
+  end
+
+  // Stages 13 to 19: the other digits of the root reciprocal
+  logic [E:0]               root_divisor_pipe   [12:19];
+  logic [E+2:0]             root_triple_pipe    [12:19];
+  logic [E:0]               root_remainder_pipe [12:19];
+  logic [QUOTIENT_BITS-1:0] root_quotient_pipe  [12:19];
+
+  assign root_divisor_pipe[12]   = s12_root;
+  assign root_triple_pipe[12]    = s12_root_triple;
+  assign root_remainder_pipe[12] = s12_remainder;
+  assign root_quotient_pipe[12]  = s12_quotient;
+
+  for (genvar n = 0; n < 7; n++) begin : root_divide_stage
+    logic [E:0]               divisor;
+    logic [E+2:0]             triple;
+    logic [E:0]               remainder;
+    logic [QUOTIENT_BITS-1:0] quotient;
+
+    if (n + 1 < DIVIDE_STEPS) begin : step
+      logic [E:0] next_remainder;
+      logic [1:0] digit;
+
+      reciprocal_steps #(
+        .DIVISOR_BITS (E + 1),
+        .COUNT        (1)
+      ) u_steps (
+        .divisor        (root_divisor_pipe[n+12]),
+        .divisor_triple (root_triple_pipe[n+12]),
+        .remainder_in   (root_remainder_pipe[n+12]),
+        .remainder_out  (next_remainder),
+        .digits         (digit)
+      );
+
+      always_ff @(posedge stage_clk[n+13]) begin
+        remainder <= next_remainder;
+        quotient  <= QUOTIENT_BITS'({root_quotient_pipe[n+12], digit});
+      end
+    end else begin : hold
+      always_ff @(posedge stage_clk[n+13]) begin
+        remainder <= root_remainder_pipe[n+12];
+        quotient  <= root_quotient_pipe[n+12];
+      end
     end
 
-    assign total_divisor_pipe[n+4]   = total_divisor;
-    assign total_triple_pipe[n+4]    = total_triple;
-    assign total_remainder_pipe[n+4] = total_remainder;
-    assign total_quotient_pipe[n+4]  = total_quotient;
-    assign root_divisor_pipe[n+10]   = root_divisor;
-    assign root_triple_pipe[n+10]    = root_triple;
-    assign root_remainder_pipe[n+10] = root_remainder;
-    assign root_quotient_pipe[n+10]  = root_quotient;
+    always_ff @(posedge stage_clk[n+13]) begin
+      divisor <= root_divisor_pipe[n+12];
+      triple  <= root_triple_pipe[n+12];
+    end
+
+    assign root_divisor_pipe[n+13]   = divisor;
+    assign root_triple_pipe[n+13]    = triple;
+    assign root_remainder_pipe[n+13] = remainder;
+    assign root_quotient_pipe[n+13]  = quotient;
   end
 
   // Delay lines to the stages that use them
   logic [19:0]              trace_pipe          [1:STAGES];
-  logic signed [E+1:0]      dn_pipe             [3:13];
-  logic signed [E+1:0]      en_pipe             [3:13];
-  logic [QUOTIENT_BITS-1:0] total_quotient_late [7:9];
-  logic signed [5:0]        shift_pipe          [2:11];
-  logic                     total_zero_pipe     [2:11];
-  logic                     flat_pipe           [2:15];
+  logic signed [E+1:0]      dn_pipe             [3:19];
+  logic signed [E+1:0]      en_pipe             [3:19];
+  logic [QUOTIENT_BITS-1:0] total_quotient_late [11:12];
+  logic signed [5:0]        shift_pipe          [2:14];
+  logic                     total_zero_pipe     [2:14];
+  logic                     flat_pipe           [2:19];
 
-  assign trace_pipe[1]          = s1_trace;
-  assign dn_pipe[3]             = s3_dn;
-  assign en_pipe[3]             = s3_en;
-  assign total_quotient_late[7] = total_quotient_pipe[7];
-  assign shift_pipe[2]          = s2_shift_difference;
-  assign total_zero_pipe[2]     = s2_total_zero;
-  assign flat_pipe[2]           = s2_flat;
+  assign trace_pipe[1]           = s1_trace;
+  assign dn_pipe[3]              = s3_dn;
+  assign en_pipe[3]              = s3_en;
+  assign total_quotient_late[11] = total_quotient_pipe[11];
+  assign shift_pipe[2]           = s2_shift_difference;
+  assign total_zero_pipe[2]      = s2_total_zero;
+  assign flat_pipe[2]            = s2_flat;
 
   for (genvar k = 2; k <= STAGES; k++) begin : delay
     logic [19:0] trace_delayed;
@@ -355,7 +448,7 @@ module eigen #(
 
     assign trace_pipe[k] = trace_delayed;
 
-    if (k >= 3 && k <= 15) begin : flat_stage
+    if (k >= 3 && k <= 19) begin : flat_stage
       logic flat_delayed;
 
       always_ff @(posedge stage_clk[k]) begin
@@ -365,7 +458,7 @@ module eigen #(
       assign flat_pipe[k] = flat_delayed;
     end
 
-    if (k >= 3 && k <= 11) begin : shift_stage
+    if (k >= 3 && k <= 14) begin : shift_stage
       logic signed [5:0] shift_delayed;
       logic              total_zero_delayed;
 
@@ -378,7 +471,7 @@ module eigen #(
       assign total_zero_pipe[k] = total_zero_delayed;
     end
 
-    if (k >= 4 && k <= 13) begin : orientation_stage
+    if (k >= 4 && k <= 19) begin : orientation_stage
       logic signed [E+1:0] dn_delayed;
       logic signed [E+1:0] en_delayed;
 
@@ -391,7 +484,7 @@ module eigen #(
       assign en_pipe[k] = en_delayed;
     end
 
-    if (k >= 8 && k <= 9) begin : quotient_stage
+    if (k == 12) begin : quotient_stage
       logic [QUOTIENT_BITS-1:0] quotient_delayed;
 
       always_ff @(posedge stage_clk[k]) begin
@@ -402,56 +495,61 @@ module eigen #(
     end
   end
 
-  // Stage 10: coherence product halves
-  logic [E+HIGH_BITS:0]       s10_coherence_high;
-  logic [E+PRODUCT_SPLIT+1:0] s10_coherence_low;
+  // Stage 13: coherence product in three parts
+  logic [E+PART_BITS+1:0] s13_coherence_low;
+  logic [E+PART_BITS:0]   s13_coherence_middle;
+  logic [E+TOP_BITS:0]    s13_coherence_high;
 
   logic [INVERSE_BITS-1:0] total_inverse;
   logic                    total_round;
+  logic [E:0]              rounded_root;
 
-  assign total_inverse = total_quotient_late[9][QUOTIENT_BITS-1:EXTRA_BITS];
-  assign total_round   = total_quotient_late[9][EXTRA_BITS-1];
+  assign total_inverse = total_quotient_late[12][QUOTIENT_BITS-1:EXTRA_BITS];
+  assign total_round   = total_quotient_late[12][EXTRA_BITS-1];
+  assign rounded_root  = root_divisor_pipe[12];
 
-  always_ff @(posedge stage_clk[10]) begin
-    s10_coherence_high <= s9_root * total_inverse[INVERSE_BITS-1:PRODUCT_SPLIT];
-    s10_coherence_low  <= s9_root * total_inverse[PRODUCT_SPLIT-1:0] +
-                          (E+PRODUCT_SPLIT+2)'(total_round ? s9_root : '0);
+  always_ff @(posedge stage_clk[13]) begin
+    s13_coherence_low    <= rounded_root * total_inverse[PART_BITS-1:0] +
+                            (E+PART_BITS+2)'(total_round ? rounded_root : '0);
+    s13_coherence_middle <= rounded_root * total_inverse[2*PART_BITS-1:PART_BITS];
+    s13_coherence_high   <= rounded_root * total_inverse[INVERSE_BITS-1:2*PART_BITS];
   end
 
-  // Stage 11: coherence product
-  logic [2*E+3:0] s11_coherence_product;
+  // Stage 14: coherence product
+  logic [2*E+3:0] s14_coherence_product;
 
-  always_ff @(posedge stage_clk[11]) begin
-    s11_coherence_product <= (2*E+4)'({s10_coherence_high, {PRODUCT_SPLIT{1'b0}}}) +
-                             (2*E+4)'(s10_coherence_low);
+  always_ff @(posedge stage_clk[14]) begin
+    s14_coherence_product <= ((2*E+4)'(s13_coherence_high) << (2 * PART_BITS)) +
+                             ((2*E+4)'(s13_coherence_middle) << PART_BITS) +
+                             (2*E+4)'(s13_coherence_low);
   end
 
-  // Stage 12: scale the coherence back by both normalisations and saturate
-  logic [E-1:0] s12_coherence;
+  // Stage 15: scale the coherence back by both normalisations and saturate
+  logic [E-1:0] s15_coherence;
 
   logic [E+3:0] coherence_scaled;
   logic [E+3:0] coherence_rounded;
 
   // drop E bits and the shift difference, then round
-  assign coherence_scaled  = s11_coherence_product[2*E+3:E] >> shift_pipe[11][4:0];
+  assign coherence_scaled  = s14_coherence_product[2*E+3:E] >> shift_pipe[14][4:0];
   assign coherence_rounded = (coherence_scaled + 1'b1) >> 1;
 
   // A negative shift difference means the root exceeds the total, which saturates.
-  always_ff @(posedge stage_clk[12]) begin
-    if (flat_pipe[11] || total_zero_pipe[11]) begin
-      s12_coherence <= '0;
-    end else if (shift_pipe[11] < 0 || coherence_rounded > (E+4)'(2 ** E - 1)) begin
-      s12_coherence <= '1;
+  always_ff @(posedge stage_clk[15]) begin
+    if (flat_pipe[14] || total_zero_pipe[14]) begin
+      s15_coherence <= '0;
+    end else if (shift_pipe[14] < 0 || coherence_rounded > (E+4)'(2 ** E - 1)) begin
+      s15_coherence <= '1;
     end else begin
-      s12_coherence <= coherence_rounded[E-1:0];
+      s15_coherence <= coherence_rounded[E-1:0];
     end
   end
 
-  logic [E-1:0] coherence_pipe [12:STAGES];
+  logic [E-1:0] coherence_pipe [15:STAGES];
 
-  assign coherence_pipe[12] = s12_coherence;
+  assign coherence_pipe[15] = s15_coherence;
 
-  for (genvar k = 13; k <= STAGES; k++) begin : coherence_delay
+  for (genvar k = 16; k <= STAGES; k++) begin : coherence_delay
     logic [E-1:0] coherence_delayed;
 
     always_ff @(posedge stage_clk[k]) begin
@@ -461,59 +559,143 @@ module eigen #(
     assign coherence_pipe[k] = coherence_delayed;
   end
 
-  // Stage 14: orientation product halves
-  logic signed [E+HIGH_BITS+2:0]     s14_cos_high;
-  logic signed [E+PRODUCT_SPLIT+3:0] s14_cos_low;
-  logic signed [E+HIGH_BITS+2:0]     s14_sin_high;
-  logic signed [E+PRODUCT_SPLIT+3:0] s14_sin_low;
+  // Stages 13 to 19: orientation products, one digit behind the divider.
+  // Every digit but the last is taken in as it is formed: product = 4 product + digit * dn.
+  // Only the low LOW_BITS are added. The upper bits are chosen from their value plus or minus
+  // one, so the carry chain stays short.
+  logic signed [PRODUCT_BITS-1:0] cos_pipe        [12:19];
+  logic signed [PRODUCT_BITS-1:0] sin_pipe        [12:19];
+  logic signed [E+3:0]            cos_triple_pipe [12:18];
+  logic signed [E+3:0]            sin_triple_pipe [12:18];
 
-  logic signed [HIGH_BITS:0]     root_inverse_high;
-  logic signed [PRODUCT_SPLIT:0] root_inverse_low;
-  logic signed [E+1:0]           cos_round_term;
-  logic signed [E+1:0]           sin_round_term;
+  assign cos_pipe[12] = '0;
+  assign sin_pipe[12] = '0;
 
-  logic [QUOTIENT_BITS-1:0] quotient;
+  logic signed [E+3:0] s12_cos_triple;
+  logic signed [E+3:0] s12_sin_triple;
 
-  assign quotient          = root_quotient_pipe[13];
-  assign root_inverse_high = $signed({1'b0, quotient[QUOTIENT_BITS-1:EXTRA_BITS+PRODUCT_SPLIT]});
-  assign root_inverse_low  = $signed({1'b0, quotient[EXTRA_BITS+PRODUCT_SPLIT-1:EXTRA_BITS]});
-  assign cos_round_term    = quotient[EXTRA_BITS-1] ? dn_pipe[13] : '0;
-  assign sin_round_term    = quotient[EXTRA_BITS-1] ? en_pipe[13] : '0;
-
-  always_ff @(posedge stage_clk[14]) begin
-    s14_cos_high <= dn_pipe[13] * root_inverse_high;
-    s14_cos_low  <= dn_pipe[13] * root_inverse_low + (E+PRODUCT_SPLIT+4)'(cos_round_term);
-    s14_sin_high <= en_pipe[13] * root_inverse_high;
-    s14_sin_low  <= en_pipe[13] * root_inverse_low + (E+PRODUCT_SPLIT+4)'(sin_round_term);
+  always_ff @(posedge stage_clk[12]) begin
+    s12_cos_triple <= (E+4)'(dn_pipe[11]) + ((E+4)'(dn_pipe[11]) <<< 1);
+    s12_sin_triple <= (E+4)'(en_pipe[11]) + ((E+4)'(en_pipe[11]) <<< 1);
   end
 
-  // Stage 15: orientation products, rounded
-  logic signed [E+2:0] s15_cos;
-  logic signed [E+2:0] s15_sin;
+  assign cos_triple_pipe[12] = s12_cos_triple;
+  assign sin_triple_pipe[12] = s12_sin_triple;
 
-  logic signed [2*E+5:0] half;
-  logic signed [2*E+5:0] cos_product;
-  logic signed [2*E+5:0] sin_product;
+  // add a multiple into the low bits and pick the upper bits
+  function automatic logic signed [PRODUCT_BITS-1:0] accumulate(
+    logic signed [PRODUCT_BITS-1:0] product,
+    logic signed [E+3:0]            multiple
+  );
+    logic [PRODUCT_BITS-1:0]          shifted;
+    logic [LOW_BITS:0]                low;
+    logic [PRODUCT_BITS-LOW_BITS-1:0] upper;
+    shifted = product <<< 2;
+    low     = {1'b0, shifted[LOW_BITS-1:0]} + {1'b0, LOW_BITS'(multiple)};
+    upper   = shifted[PRODUCT_BITS-1:LOW_BITS];
+    if (low[LOW_BITS] && !multiple[E+3]) begin
+      upper = upper + 1'b1;
+    end else if (!low[LOW_BITS] && multiple[E+3]) begin
+      upper = upper - 1'b1;
+    end
+    return {upper, low[LOW_BITS-1:0]};
+  endfunction
 
-  assign half        = (2*E+6)'(2 ** (E + 1));
-  assign cos_product = (2*E+6)'($signed({s14_cos_high, {PRODUCT_SPLIT{1'b0}}})) +
-                       (2*E+6)'(s14_cos_low) + half;
-  assign sin_product = (2*E+6)'($signed({s14_sin_high, {PRODUCT_SPLIT{1'b0}}})) +
-                       (2*E+6)'(s14_sin_low) + half;
+  for (genvar n = 0; n < 7; n++) begin : orientation_product
+    logic signed [PRODUCT_BITS-1:0] cos_sum;
+    logic signed [PRODUCT_BITS-1:0] sin_sum;
 
-  always_ff @(posedge stage_clk[15]) begin
-    s15_cos <= cos_product[2*E+4:E+2];
-    s15_sin <= sin_product[2*E+4:E+2];
+    if (n + 1 < DIVIDE_STEPS) begin : take
+      logic [1:0]          digit;
+      logic signed [E+3:0] cos_multiple;
+      logic signed [E+3:0] sin_multiple;
+
+      assign digit = root_quotient_pipe[n+12][1:0];
+
+      always_comb begin
+        case (digit)
+          2'd0: begin
+            cos_multiple = '0;
+            sin_multiple = '0;
+          end
+          2'd1: begin
+            cos_multiple = (E+4)'(dn_pipe[n+12]);
+            sin_multiple = (E+4)'(en_pipe[n+12]);
+          end
+          2'd2: begin
+            cos_multiple = (E+4)'(dn_pipe[n+12]) <<< 1;
+            sin_multiple = (E+4)'(en_pipe[n+12]) <<< 1;
+          end
+          default: begin
+            cos_multiple = cos_triple_pipe[n+12];
+            sin_multiple = sin_triple_pipe[n+12];
+          end
+        endcase
+      end
+
+      always_ff @(posedge stage_clk[n+13]) begin
+        cos_sum <= accumulate(cos_pipe[n+12], cos_multiple);
+        sin_sum <= accumulate(sin_pipe[n+12], sin_multiple);
+      end
+    end else begin : hold
+      always_ff @(posedge stage_clk[n+13]) begin
+        cos_sum <= cos_pipe[n+12];
+        sin_sum <= sin_pipe[n+12];
+      end
+    end
+
+    if (n < 6) begin : triple_delay
+      logic signed [E+3:0] cos_triple;
+      logic signed [E+3:0] sin_triple;
+
+      always_ff @(posedge stage_clk[n+13]) begin
+        cos_triple <= cos_triple_pipe[n+12];
+        sin_triple <= sin_triple_pipe[n+12];
+      end
+
+      assign cos_triple_pipe[n+13] = cos_triple;
+      assign sin_triple_pipe[n+13] = sin_triple;
+    end
+
+    assign cos_pipe[n+13] = cos_sum;
+    assign sin_pipe[n+13] = sin_sum;
   end
 
-  // Stage 16: saturate the orientation
-  always_ff @(posedge stage_clk[16]) begin
-    if (flat_pipe[15]) begin
+  // Stage 20: last digit, rounding and saturation.
+  // The inverse is the quotient without its EXTRA_BITS low bits, and the next bit rounds it,
+  // so the last digit d adds (d >> 1) dn for two extra bits and ((d >> 1) + d[0]) dn for one.
+  logic [1:0]                     last_digit;
+  logic signed [PRODUCT_BITS-1:0] half;
+  logic signed [PRODUCT_BITS-1:0] cos_last;
+  logic signed [PRODUCT_BITS-1:0] sin_last;
+  logic signed [PRODUCT_BITS-1:0] cos_product;
+  logic signed [PRODUCT_BITS-1:0] sin_product;
+
+  assign last_digit = root_quotient_pipe[19][1:0];
+  assign half       = PRODUCT_BITS'(2 ** (E + 1));
+
+  if (EXTRA_BITS == 2) begin : two_extra
+    assign cos_last = last_digit[1] ? PRODUCT_BITS'(dn_pipe[19]) + half : half;
+    assign sin_last = last_digit[1] ? PRODUCT_BITS'(en_pipe[19]) + half : half;
+  end else begin : one_extra
+    assign cos_last = (last_digit == 2'd3) ? (PRODUCT_BITS'(dn_pipe[19]) <<< 1) + half :
+                      (last_digit != 2'd0) ? PRODUCT_BITS'(dn_pipe[19]) + half :
+                                             half;
+    assign sin_last = (last_digit == 2'd3) ? (PRODUCT_BITS'(en_pipe[19]) <<< 1) + half :
+                      (last_digit != 2'd0) ? PRODUCT_BITS'(en_pipe[19]) + half :
+                                             half;
+  end
+
+  assign cos_product = (cos_pipe[19] <<< (2 - EXTRA_BITS)) + cos_last;
+  assign sin_product = (sin_pipe[19] <<< (2 - EXTRA_BITS)) + sin_last;
+
+  always_ff @(posedge stage_clk[20]) begin
+    if (flat_pipe[19]) begin
       cos2 <= '0;
       sin2 <= '0;
     end else begin
-      cos2 <= E'(saturate(s15_cos));
-      sin2 <= E'(saturate(s15_sin));
+      cos2 <= E'(saturate(cos_product[2*E+4:E+2]));
+      sin2 <= E'(saturate(sin_product[2*E+4:E+2]));
     end
   end
 

@@ -1,7 +1,8 @@
 // Gain and output
 
 module gain_output #(
-  parameter int EIGEN_BITS = 12
+  parameter int EIGEN_BITS   = 12,
+  parameter int INDEX_STAGES = 8
 ) (
   input  logic                  clk,
   input  logic                  unit_clk,
@@ -29,7 +30,6 @@ module gain_output #(
 );
 
   localparam int E = EIGEN_BITS;
-  localparam int INDEX_STAGES = 6;
 
   // index by coherence and trace bins
   logic [19:0] trace_shifted;
@@ -87,13 +87,15 @@ module gain_output #(
     gain <= gain_table[8*index[INDEX_STAGES] +: 8];
   end
 
-  // multiply detail by gain
+  // Multiply detail by each half of the gain, and add the halves in the next stage, to keep
+  // each stage within the cycle.
   logic               product_clk;
   logic               plain_clk;
   logic               product_valid;
-  logic signed [23:0] product;
-  logic [11:0]        centre;
-  logic               sharpen;
+  logic signed [20:0] product_high;
+  logic signed [20:0] product_low;
+  logic [11:0]        centre_early;
+  logic               sharpen_early;
 
   clock_gate u_gate_product (
     .clk       (unit_clk),
@@ -103,7 +105,8 @@ module gain_output #(
   );
 
   always_ff @(posedge product_clk) begin
-    product <= $signed({1'b0, gain}) * 24'(in_detail);
+    product_high <= $signed({1'b0, gain[7:4]}) * in_detail;
+    product_low  <= $signed({1'b0, gain[3:0]}) * in_detail;
   end
 
   clock_gate u_gate_plain (
@@ -114,8 +117,39 @@ module gain_output #(
   );
 
   always_ff @(posedge plain_clk) begin
-    centre  <= in_centre;
-    sharpen <= in_sharpen;
+    centre_early  <= in_centre;
+    sharpen_early <= in_sharpen;
+  end
+
+  // add the partial products
+  logic               sum_clk;
+  logic               carry_clk;
+  logic               sum_valid;
+  logic signed [23:0] product;
+  logic [11:0]        centre;
+  logic               sharpen;
+
+  clock_gate u_gate_sum (
+    .clk       (unit_clk),
+    .enable    (product_valid & sharpen_early),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    product <= (24'(product_high) <<< 4) + 24'(product_low);
+  end
+
+  clock_gate u_gate_carry (
+    .clk       (unit_clk),
+    .enable    (product_valid),
+    .scan_en   (scan_en),
+    .gated_clk (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    centre  <= centre_early;
+    sharpen <= sharpen_early;
   end
 
   // add the rounded detail and clamp to 12 bits
@@ -165,12 +199,14 @@ module gain_output #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
+      sum_valid     <= 1'b0;
       out_tvalid    <= 1'b0;
       out_tuser     <= 1'b0;
       out_tlast     <= 1'b0;
       line_open     <= 1'b0;
     end else begin
       product_valid <= in_valid;
+      sum_valid     <= product_valid;
       out_tvalid    <= in_beat | closing;
       out_tuser     <= in_beat & in_sof;
       out_tlast     <= (in_beat & in_eol) | closing;
@@ -182,6 +218,6 @@ module gain_output #(
     end
   end
 
-  assign active = |index_valid[INDEX_STAGES:1] | product_valid | out_tvalid | line_open;
+  assign active = |index_valid[INDEX_STAGES:1] | product_valid | sum_valid | out_tvalid | line_open;
 
 endmodule

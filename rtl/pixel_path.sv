@@ -34,9 +34,9 @@ module pixel_path #(
   localparam int COLUMN_STAGES   = 2;
   localparam int GRADIENT_STAGES = 5;
   localparam int BANK_STAGES     = 2;
-  localparam int EIGEN_LATENCY   = 16;
-  localparam int BLEND_STAGES    = 7;
-  localparam int OUTPUT_STAGES   = 2;
+  localparam int EIGEN_LATENCY   = 20;
+  localparam int BLEND_STAGES    = 9;
+  localparam int OUTPUT_STAGES   = 3;
   localparam int DELAY_STAGES    = GRADIENT_STAGES + EIGEN_LATENCY - BANK_STAGES;
   localparam int LATENCY         = COLUMN_STAGES + GRADIENT_STAGES + EIGEN_LATENCY + BLEND_STAGES + OUTPUT_STAGES;
   localparam int FRAME_STAGES    = LATENCY - 1;
@@ -186,7 +186,8 @@ module pixel_path #(
   logic [19:0]         trace;
 
   eigen #(
-    .EIGEN_BITS (EIGEN_BITS)
+    .EIGEN_BITS (EIGEN_BITS),
+    .LATENCY    (EIGEN_LATENCY)
   ) u_eigen (
     .clk         (clk),
     .unit_clk    (unit_clk),
@@ -242,7 +243,8 @@ module pixel_path #(
   logic output_active;
 
   gain_output #(
-    .EIGEN_BITS (EIGEN_BITS)
+    .EIGEN_BITS   (EIGEN_BITS),
+    .INDEX_STAGES (BLEND_STAGES - 1)
   ) u_gain_output (
     .clk            (clk),
     .unit_clk       (unit_clk),

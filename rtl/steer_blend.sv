@@ -26,24 +26,27 @@ module steer_blend #(
   output logic                         active
 );
 
-  localparam int E = EIGEN_BITS;
+  localparam int E      = EIGEN_BITS;
+  localparam int STAGES = 9;
+  localparam int SPLIT  = E / 2;
+  localparam int THIRD  = E / 3;
 
   // track valid per stage
-  logic [7:1]       valid;
-  logic [7:1]       sharpen;
-  logic [7:2]       load;
-  logic [7:2]       isolated_clk;
-  logic [7:1][11:0] centre;
+  logic [STAGES:1]       valid;
+  logic [STAGES:1]       sharpen;
+  logic [STAGES:2]       load;
+  logic [STAGES:2]       isolated_clk;
+  logic [STAGES:1][11:0] centre;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= {valid[6:1], in_valid};
+      valid <= {valid[STAGES-1:1], in_valid};
     end
   end
 
-  assign out_valid = valid[7];
+  assign out_valid = valid[STAGES];
   assign active    = |valid;
 
   // compare left-justified coherence
@@ -83,7 +86,7 @@ module steer_blend #(
   end
 
   // carry centre and sharpen on valid
-  for (genvar stage = 2; stage <= 7; stage++) begin : g_plain
+  for (genvar stage = 2; stage <= STAGES; stage++) begin : g_plain
     logic plain_clk;
 
     clock_gate u_gate_plain (
@@ -101,7 +104,7 @@ module steer_blend #(
 
   // Load the multiplier inputs and every register after them only on valid and sharpen.
   // A flat or bypassed frame then leaves them still.
-  for (genvar stage = 2; stage <= 7; stage++) begin : g_isolated
+  for (genvar stage = 2; stage <= STAGES; stage++) begin : g_isolated
     assign load[stage] = valid[stage-1] & sharpen[stage-1];
 
     clock_gate u_gate_isolated (
@@ -131,19 +134,39 @@ module steer_blend #(
     coherence2 <= coherence1;
   end
 
-  // multiply basis by angle
-  logic signed [E+12:0] cos_product;
-  logic signed [E+12:0] sin_product;
-  logic signed [14:0]   dog3;
-  logic signed [12:0]   basis0_3;
-  logic        [E-1:0]  coherence3;
+  // Split the angle into a signed high part and an unsigned low part, and add the two
+  // partial products in the next stage, to keep each stage within the cycle.
+  logic signed [E-SPLIT+12:0] cos_high;
+  logic signed [SPLIT+13:0]   cos_low;
+  logic signed [E-SPLIT+12:0] sin_high;
+  logic signed [SPLIT+13:0]   sin_low;
+  logic signed [14:0]         dog3;
+  logic signed [12:0]         basis0_3;
+  logic        [E-1:0]        coherence3;
 
   always_ff @(posedge isolated_clk[3]) begin
-    cos_product <= (E+13)'(cos2_2) * (E+13)'(basis1_2);
-    sin_product <= (E+13)'(sin2_2) * (E+13)'(basis2_2);
-    dog3        <= dog2;
-    basis0_3    <= basis0_2;
-    coherence3  <= coherence2;
+    cos_high   <= $signed(cos2_2[E-1:SPLIT]) * basis1_2;
+    cos_low    <= $signed({1'b0, cos2_2[SPLIT-1:0]}) * basis1_2;
+    sin_high   <= $signed(sin2_2[E-1:SPLIT]) * basis2_2;
+    sin_low    <= $signed({1'b0, sin2_2[SPLIT-1:0]}) * basis2_2;
+    dog3       <= dog2;
+    basis0_3   <= basis0_2;
+    coherence3 <= coherence2;
+  end
+
+  // add the partial products
+  logic signed [E+12:0] cos_product;
+  logic signed [E+12:0] sin_product;
+  logic signed [14:0]   dog4;
+  logic signed [12:0]   basis0_4;
+  logic        [E-1:0]  coherence4;
+
+  always_ff @(posedge isolated_clk[4]) begin
+    cos_product <= ((E+13)'(cos_high) <<< SPLIT) + (E+13)'(cos_low);
+    sin_product <= ((E+13)'(sin_high) <<< SPLIT) + (E+13)'(sin_low);
+    dog4        <= dog3;
+    basis0_4    <= basis0_3;
+    coherence4  <= coherence3;
   end
 
   // round and sum the steered term
@@ -153,7 +176,7 @@ module steer_blend #(
 
   assign cos_round    = (cos_product + (E+13)'(1 <<< (E - 2))) >>> (E - 1);
   assign sin_round    = (sin_product + (E+13)'(1 <<< (E - 2))) >>> (E - 1);
-  assign steered_wide = 19'(basis0_3) + 19'(cos_round) + 19'(sin_round);
+  assign steered_wide = 19'(basis0_4) + 19'(cos_round) + 19'(sin_round);
 
   function automatic logic signed [15:0] saturate16(input logic signed [18:0] value);
     if (value > 19'sd32767) begin
@@ -166,33 +189,47 @@ module steer_blend #(
   endfunction
 
   logic signed [15:0]  steered;
-  logic signed [14:0]  dog4;
-  logic        [E-1:0] coherence4;
-
-  always_ff @(posedge isolated_clk[4]) begin
-    steered    <= saturate16(steered_wide);
-    dog4       <= dog3;
-    coherence4 <= coherence3;
-  end
-
-  // load blend multiplier inputs
-  logic signed [16:0]  difference;
   logic signed [14:0]  dog5;
   logic        [E-1:0] coherence5;
 
   always_ff @(posedge isolated_clk[5]) begin
-    difference <= 17'(steered) - 17'(dog4);
+    steered    <= saturate16(steered_wide);
     dog5       <= dog4;
     coherence5 <= coherence4;
   end
 
-  // multiply by coherence
-  logic signed [E+17:0] blend_product;
-  logic signed [14:0]   dog6;
+  // load blend multiplier inputs
+  logic signed [16:0]  difference;
+  logic signed [14:0]  dog6;
+  logic        [E-1:0] coherence6;
 
   always_ff @(posedge isolated_clk[6]) begin
-    blend_product <= $signed({1'b0, coherence5}) * (E+18)'(difference);
-    dog6          <= dog5;
+    difference <= 17'(steered) - 17'(dog5);
+    dog6       <= dog5;
+    coherence6 <= coherence5;
+  end
+
+  // multiply by coherence in three parts
+  logic signed [E-2*THIRD+17:0] blend_high;
+  logic signed [THIRD+17:0]     blend_middle;
+  logic signed [THIRD+17:0]     blend_low;
+  logic signed [14:0]           dog7;
+
+  always_ff @(posedge isolated_clk[7]) begin
+    blend_high   <= $signed({1'b0, coherence6[E-1:2*THIRD]}) * difference;
+    blend_middle <= $signed({1'b0, coherence6[2*THIRD-1:THIRD]}) * difference;
+    blend_low    <= $signed({1'b0, coherence6[THIRD-1:0]}) * difference;
+    dog7         <= dog6;
+  end
+
+  // add the partial products
+  logic signed [E+17:0] blend_product;
+  logic signed [14:0]   dog8;
+
+  always_ff @(posedge isolated_clk[8]) begin
+    blend_product <= ((E+18)'(blend_high) <<< (2 * THIRD)) + ((E+18)'(blend_middle) <<< THIRD) +
+                     (E+18)'(blend_low);
+    dog8          <= dog7;
   end
 
   // add the blend to DoG
@@ -200,14 +237,14 @@ module steer_blend #(
   logic signed [18:0]   detail_wide;
 
   assign blend_round = (blend_product + (E+18)'(1 <<< (E - 1))) >>> E;
-  assign detail_wide = 19'(dog6) + 19'(blend_round);
+  assign detail_wide = 19'(dog8) + 19'(blend_round);
 
-  always_ff @(posedge isolated_clk[7]) begin
+  always_ff @(posedge isolated_clk[9]) begin
     out_detail <= saturate16(detail_wide);
   end
 
-  assign gain_load   = load[7];
-  assign out_sharpen = sharpen[7];
-  assign out_centre  = centre[7];
+  assign gain_load   = load[STAGES];
+  assign out_sharpen = sharpen[STAGES];
+  assign out_centre  = centre[STAGES];
 
 endmodule

@@ -7,7 +7,7 @@ module eigen_tb #(
 );
 
   localparam int E           = EIGEN_BITS;
-  localparam int LATENCY     = 16;
+  localparam int LATENCY     = 20;
   localparam int MAX_VECTORS = 16384;
 
   logic                clk = 1'b0;
@@ -24,7 +24,8 @@ module eigen_tb #(
   logic [19:0]         trace;
 
   eigen #(
-    .EIGEN_BITS (E)
+    .EIGEN_BITS (E),
+    .LATENCY    (LATENCY)
   ) u_eigen (
     .clk         (clk),
     .unit_clk    (clk),

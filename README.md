@@ -5,7 +5,7 @@ the local orientation and coherence of the image from a smoothed gradient tensor
 second-derivative detail term along that orientation, blends it with a difference of Gaussians
 by coherence, and adds it back to each pixel through an 8x8 gain table. It takes one 12-bit pixel
 per cycle at 120 MHz on lines of up to 1,920 pixels, with a fixed latency of two line periods
-plus 38 cycles. It is one flat block on IHP SG13G2 with six 512x64 SRAMs (four luma lines, two
+plus 45 cycles. It is one flat block on IHP SG13G2 with six 512x64 SRAMs (four luma lines, two
 gradient lines), explicit clock gates and operand isolation, laid out as a 4:1 strip of
 3,500 by 875 um.
 
@@ -23,7 +23,7 @@ clock tree, routing and sign-off runs are still open (see Status).
 | Macros | six 512x64 SRAMs | six RM_IHPSG13_1P_512x64_c2_bm_bist, 900,614 um2 | runs 003 |
 | Utilization | 53% | 56% after placement repair | runs 003 |
 | Throughput | one pixel per cycle | 1,000 pixels per 1,000 cycles | bench workload |
-| Fixed latency | at most 48 cycles | 38 cycles, equal on every beat | bench workload |
+| Fixed latency | at most 48 cycles | 45 cycles, equal on every beat | bench workload |
 | Luma input and output delay | 3.3 ns / 3.3 ns | constrained; met at placement with ideal clocks | runs 003 |
 | AXI4-Lite input and output delay | 9.2 ns of 16.7 ns | constrained; met at placement with ideal clocks | runs 003 |
 | SRAM landing margin | positive (R10) | +0.54 ns (L1) to +0.94 ns at placement | runs 003 |

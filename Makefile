@@ -14,8 +14,8 @@ SDC_FILE := constraints/sharpen_func.sdc
 SHIFT_SDC_FILE := constraints/sharpen_shift.sdc
 
 # Outline of the strip and macro columns, in um
-DIE_WIDTH ?= 3500
-DIE_HEIGHT ?= 875
+DIE_WIDTH ?= 3680
+DIE_HEIGHT ?= 920
 CORE_INSET ?= 16.8
 MACRO_GAP ?= 20
 

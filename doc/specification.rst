@@ -766,16 +766,46 @@ the west edge, and luma output is on the east edge.
      - 0.7 to 0.8 mm2
    * - Core area at 53% utilization with 0.72 mm2 of cells, (0.90 + 0.72) / 0.53
      - about 3.06 mm2
-   * - Core of a 4:1 strip, height sqrt(3.06 / 4) mm
+   * - Core of a 4:1 strip, height sqrt(3.06 / 4) mm (first estimate)
      - about 3,500 by 875 um
    * - Central channel, 875 - 2 * 191.34
      - about 490 um
    * - Three macro columns, 3 * 784.48
      - 2,353 um of the 3,500 um length
 
-Utilization counts cells and macros over the core. The outline is fixed at RTL freeze from the
-measured cell area, which is not measured yet. The die adds the inset of the power ring around the
-core.
+Utilization counts cells and macros over the core. The outline was fixed at RTL freeze from the
+placed area of the frozen netlist (EIGEN_BITS 12), as below. The die adds the inset of the power
+ring around the core (16.8 um at the sides, 18.9 um at the top and bottom).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item at RTL freeze
+     - Size
+   * - Placed standard cells, 35,521 cells after placement repair
+     - 805,081 um2
+   * - Six macros
+     - 900,614 um2
+   * - Core area at 53%, (805,081 + 900,614) / 0.53
+     - 3,218,292 um2
+   * - Die of a 4:1 strip with that core, (4 H - 33.6) (H - 37.8) = 3,218,292 um2
+     - 3,680 by 920 um
+   * - Core
+     - 3,646.4 by 882.2 um
+   * - Central channel, 882.2 - 2 * 191.34
+     - about 500 um
+
+Clock-tree and hold buffers come on top of the placed area, so the routed utilization is a few
+points above 53%.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the version that first met the latency and timing plan: EIGEN_BITS 12, K of
+45 cycles, 31,746 synthesised standard cells (30,930 without buffers and ties) with 8,362 flops
+and 178 clock gates. From here on an RTL change needs a reason from a timing or power report, a
+review finding or a failing test.
 
 ::
 

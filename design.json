@@ -46,7 +46,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=errors",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=rounding"
     ]
   },
   "spec": "doc/specification.rst",

@@ -881,10 +881,15 @@ Bench runs
    * - errors
      - Each error kind in turn with good frames between: a start of frame inside the flush, an
        extra line, short horizontal blanking, an early start of frame, an early TLAST, a missing
-       TLAST, the source stopping mid-line with a start of frame 1,000 cycles later, and 40 gap
-       cycles inside the last line
+       TLAST, a TLAST on the third pixel, a start of frame that carries TLAST, the source stopping
+       mid-line with a start of frame 1,000 cycles later, and 40 gap cycles inside the last line.
+       STATUS is read and cleared after each kind
    * - gaps
      - Random gaps of 1 to 5 cycles inside lines of textured frames
+   * - rounding
+     - A frame tiled with 5 by 5 blocks whose centre pixels sit near the rounding ties of the
+       eigen unit's square root and root reciprocal, with gains of 0xFF and threshold 0, so that a
+       change of one LSB in cos, sin or coherence moves the output
 
 All runs together take at most about 300,000 core cycles of stimulus and finish within 40 seconds
 on Verilator. The eigen unit also has its own bench in ``tests/eigen/``, built for E = 8, 10 and 12,

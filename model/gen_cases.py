@@ -943,8 +943,163 @@ def run_gaps(bits):
     return run
 
 
+
+# Rounding ties of the eigen unit
+
+TIE_BLOCK = 5
+TIE_CORNERS = ((0, 0), (0, 4), (4, 0), (4, 4))
+TIE_WIDTH = 160
+TIE_HEIGHT = 20
+
+
+def eigen_rounding(a, b, c, noise_floor, bits, radius_step=0, inverse_step=0):
+    # Repeat the eigen arithmetic with the rounded root or its reciprocal moved by one step.
+    # The ties are signed distances from the rounding points, positive when rounded up.
+    d = a - c
+    e = 2 * b
+    largest = max(abs(d), abs(e))
+    if largest == 0:
+        return None
+    shift = largest.bit_length() - bits
+    dn = model.rnd(d, shift)
+    en = model.rnd(e, shift)
+
+    square = dn * dn + en * en
+    root = math.isqrt(square)
+    root_tie = square - root * root - root
+    radius = root + int(root_tie > 0) + radius_step
+    inverse = model.rdiv(1 << (2 * bits + 1), radius) + inverse_step
+    inverse_tie = 2 * ((1 << (2 * bits + 1)) % radius) - radius
+
+    limit = (1 << (bits - 1)) - 1
+    cos2 = model.sat(model.rnd(dn * inverse, bits + 2), -limit, limit)
+    sin2 = model.sat(model.rnd(en * inverse, bits + 2), -limit, limit)
+
+    coherence = 0
+    total = a + c + noise_floor
+    if total:
+        total_norm, total_shift = model.normalise(total, bits)
+        inverse_total = model.rdiv(1 << (2 * bits + 1), total_norm)
+        coherence = model.sat(model.rnd(radius * inverse_total, bits + 1 + total_shift - shift),
+                              0, (1 << bits) - 1)
+    return (cos2, sin2, coherence, a + c), root_tie, inverse_tie
+
+
+def block_gradient(block, y, x):
+    return model.gradient(*[block[y + k][x - 1:x + 2] for k in (-1, 0, 1)])
+
+
+def block_centre(block, settings, bits, results):
+    columns = [model.column_filters([block[k][x] for k in range(TIE_BLOCK)]) for x in range(TIE_BLOCK)]
+    dog, basis0, basis1, basis2 = model.filter_bank(columns)
+    cos2, sin2, coherence, trace = results
+    detail = model.steer_blend(dog, basis0, basis1, basis2, cos2, sin2, coherence, bits)
+    return model.gain_output(block[2][2], detail, coherence, trace, settings, bits)
+
+
+def line_block(rng):
+    angle = rng.uniform(0, math.pi)
+    across = (math.cos(angle), math.sin(angle))
+    background = rng.randrange(4096)
+    peak = rng.randrange(4096)
+    offset = rng.uniform(-1.5, 1.5)
+    width = rng.uniform(0.3, 3.0)
+    noise = rng.choice((0, 8, 64, 256))
+    block = []
+    for dy in range(-2, 3):
+        row = []
+        for dx in range(-2, 3):
+            distance = (dx * across[0] + dy * across[1] - offset) / width
+            value = background + (peak - background) * math.exp(-distance * distance)
+            row.append(clip12(value + rng.randint(-noise, noise)))
+        block.append(row)
+    return block
+
+
+def strong_block(block, tensor, settings, bits):
+    # large basis, high coherence and no output clamp
+    columns = [model.column_filters([block[k][x] for k in range(TIE_BLOCK)]) for x in range(TIE_BLOCK)]
+    dog, basis0, basis1, basis2 = model.filter_bank(columns)
+    cos2, sin2, coherence, trace = model.eigen(*tensor, settings.noise_floor, bits)
+    detail = model.steer_blend(dog, basis0, basis1, basis2, cos2, sin2, coherence, bits)
+    swing = block[2][2] + model.rnd(255 * detail, 8)
+    return abs(basis1) + abs(basis2) >= 400 and coherence >= 3 << (bits - 2) and 64 <= swing <= 4031
+
+
+def tie_block(rng, settings, bits, kind, corner_tries=3000, spread=300):
+    # Search a 5x5 block whose centre pixel lies near a rounding tie of the root ("root") or of
+    # the root reciprocal ("inverse") and whose output moves when that rounding goes the other
+    # way. Only the corners are varied, because each of them reaches one gradient alone.
+    while True:
+        block = line_block(rng)
+        gradients = [[block_gradient(block, y, x) for x in (1, 2, 3)] for y in (1, 2, 3)]
+        tensor = model.tensor(gradients)
+        if tensor[0] == tensor[2] and tensor[1] == 0:
+            continue
+        if not strong_block(block, tensor, settings, bits):
+            continue
+
+        # keep the tensor part that the corners do not reach
+        a, b, c = tensor
+        for y, x in TIE_CORNERS:
+            gx, gy = gradients[y // 2][x // 2]
+            a -= gx * gx
+            b -= gx * gy
+            c -= gy * gy
+
+        start = [block[y][x] for y, x in TIE_CORNERS]
+        for _ in range(corner_tries):
+            trial = [a, b, c]
+            for (y, x), value in zip(TIE_CORNERS, start):
+                block[y][x] = clip12(value + rng.randint(-spread, spread))
+                gx, gy = block_gradient(block, 1 + 2 * (y > 0), 1 + 2 * (x > 0))
+                trial[0] += gx * gx
+                trial[1] += gx * gy
+                trial[2] += gy * gy
+            found = eigen_rounding(*trial, settings.noise_floor, bits)
+            if found is None:
+                continue
+            results, root_tie, inverse_tie = found
+            if kind == "root" and -2 <= root_tie <= 1:
+                moved = eigen_rounding(*trial, settings.noise_floor, bits, radius_step=1 if root_tie <= 0 else -1)
+            elif kind == "inverse" and 0 <= inverse_tie < 128:
+                moved = eigen_rounding(*trial, settings.noise_floor, bits, inverse_step=-1)
+            else:
+                continue
+            if block_centre(block, settings, bits, results) != block_centre(block, settings, bits, moved[0]):
+                assert results == model.eigen(*trial, settings.noise_floor, bits)
+                return block
+
+
+def tie_image(settings, bits, seed, root_blocks=16, inverse_blocks=64):
+    # Tile the frame with 5x5 blocks. A centre pixel depends on its own block alone.
+    rng = random.Random(seed)
+    across = TIE_WIDTH // TIE_BLOCK
+    count = across * (TIE_HEIGHT // TIE_BLOCK)
+    kinds = ["root"] * root_blocks + ["inverse"] * inverse_blocks
+    kinds += [None] * (count - len(kinds))
+    rng.shuffle(kinds)
+    pixels = blank(TIE_WIDTH, TIE_HEIGHT, 0)
+    for index, kind in enumerate(kinds):
+        block = tie_block(rng, settings, bits, kind) if kind else line_block(rng)
+        top = index // across * TIE_BLOCK
+        left = index % across * TIE_BLOCK
+        for y in range(TIE_BLOCK):
+            pixels[top + y][left:left + TIE_BLOCK] = block[y]
+    return pixels
+
+
+def run_rounding(bits):
+    run = Run("rounding", bits)
+    settings = make_settings(TIE_WIDTH, TIE_HEIGHT, bypass=0, threshold=0, noise_floor=0, trace_scale=12,
+                             gains=[255] * 64)
+    run.write_settings(settings, update=False, cycle=0)
+    frames_at_full_load(run, [tie_image(settings, bits, 101)])
+    run.finish()
+    return run
+
 RUNS = (run_workload, run_partial, run_idle, run_flat_noise, run_bypass, run_extremes,
-        run_registers, run_core_reset, run_axi_reset, run_errors, run_gaps)
+        run_registers, run_core_reset, run_axi_reset, run_errors, run_gaps, run_rounding)
 
 
 def main():

@@ -77,6 +77,8 @@ if {$::test_ports_free} {
   set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
   set_input_delay {*}$core_outside -max 0.0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en test_mode}]
+  # Both settle long before any capture edge, so the flow spends no hold buffers on them.
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
 } else {
   # In functional operation the scan ports carry no data and the specification gives them
   # no budget, so they are only bounded to one core_clk period.

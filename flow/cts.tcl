@@ -18,11 +18,14 @@ foreach inst [$block getInsts] {
 }
 
 # Build both trees within the fanout limit of 8
+# Left to itself the tree builder uses sg13g2_buf_16 at every level, so the leaves are
+# offered the smaller buffers too.
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -balance_levels -repair_clock_nets
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # Hang each SRAM clock pin on a landing register leaf
@@ -55,6 +58,12 @@ dict for {inst gated_net} $macro_clock {
   [$inst findITerm A_CLK] connect $chosen
   puts "cts: [$inst getName] clock on [$chosen getName] beside $best_count landing registers"
 }
+
+# Split clock nets over the fanout limit
+# On a gated net of more than 64 sinks the tree builder lets one buffer drive every
+# leaf. Such a net gets a level of buffers, one for each run of eight loads, so that all
+# its sinks keep equal depth.
+split_clock_fanout 8
 
 # Time the tree with propagated clocks and budgets from the mean arrival
 set ::clock_tree_built 1
@@ -91,9 +100,15 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# Repair setup and hold with the built tree
+# Repair slew and capacitance on the gate enables that the tree builder duplicated
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 0.05 -repair_tns 100 -match_cell_footprint
+repair_design -match_cell_footprint
+
+# Repair setup and hold with the built tree
+# Extracted wiring at sign-off reads about 0.3 ns slower and moves SRAM input hold by
+# about 0.15 ns, so both repairs keep those margins.
+estimate_parasitics -placement
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.15 -repair_tns 100 -match_cell_footprint
 global_connect
 detailed_placement
 check_placement -verbose

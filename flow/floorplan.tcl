@@ -100,8 +100,11 @@ foreach column {0 1} {
   odb::dbBlockage_create $block $gap_left $core_bottom $gap_right [expr {$core_bottom + $macro_height}]
 }
 
-# Remove rows under the macros
-cut_rows -halo_width_x 0 -halo_width_y 0
+# Remove rows under the macros, in the blocked gaps between them, and beside each macro edge
+# The SRAM grid keeps core vias 2 um away from the macros, so a rail along a macro edge
+# would reach the TopMetal1 stripes only at the macro ends. Rows left in a gap narrower than
+# the stripe pitch would have no stripe at all.
+cut_rows -halo_width_x $::env(MACRO_GAP) -halo_width_y 2
 
 # Pins, control and luma input on the west edge, luma output on the east edge
 place_block_pins

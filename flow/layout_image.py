@@ -23,7 +23,10 @@ top = view.active_cellview().cell
 cell_layer = layout.layer(db.LayerInfo(200, 0, "cells"))
 macro_layer = layout.layer(db.LayerInfo(201, 0, "macros"))
 for inst in top.each_inst():
-    target = macro_layer if inst.cell.name.startswith("RM_") else cell_layer
+    name = inst.cell.name
+    if name.startswith(("sg13g2_fill", "sg13g2_decap", "VIA")):
+        continue
+    target = macro_layer if name.startswith("RM_") else cell_layer
     top.shapes(target).insert(inst.bbox())
 view.add_missing_layers()
 

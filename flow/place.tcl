@@ -3,7 +3,8 @@ source $::env(FLOW_DIR)/setup.tcl
 load_stage 4_1_global
 estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout
+# Buffer every port, then repair slew, capacitance and fanout
+buffer_ports
 repair_design -match_cell_footprint
 
 # Legalise

@@ -15,19 +15,28 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/6
 estimate_parasitics -global_routing
 report_stage_timing 6_global_route
 
-# Repair antennas with diodes
-repair_antennas sg13g2_antennanp -iterations 5
+# Repair antennas with diodes, with a margin for the detailed routes
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 global_connect
 detailed_placement
 check_placement -verbose
 
-# Fill the rows before detailed routing, without decap
+# Detailed route
+detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
+
+# Repair what the detailed routes still break, in three rounds at most
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas sg13g2_antennanp
+  global_connect
+  detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
+  incr round
+}
+check_antennas -report_file $build/reports/6_antenna.rpt
+
+# Fill the rows, without decap
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-
-# Detailed route
-detailed_route -output_drc $build/reports/6_route_drc.rpt -verbose 1
-check_antennas -report_file $build/reports/6_antenna.rpt
 
 save_stage 6_route

@@ -161,3 +161,63 @@ proc remove_rebuffer_chains {} {
     remove_buffers {*}$names
   }
 }
+
+# Give each clock driver over the limit a buffer for every run of its loads
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set buffer [$db findMaster sg13g2_buf_8]
+  set split 0
+  foreach net [$block getNets] {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} {
+      continue
+    }
+    set inst [$driver getInst]
+    set clock_driver [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" || [regexp {^(clkbuf|delaybuf)} [$inst getName]]}]
+    if {!$clock_driver} {
+      continue
+    }
+
+    # Sort the loads along x and hand each run to a new buffer at its centre
+    set keyed {}
+    foreach load $loads {
+      set box [[$load getInst] getBBox]
+      lappend keyed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $load]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set groups [expr {([llength $keyed] + $limit - 1) / $limit}]
+    set per_group [expr {double([llength $keyed]) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $keyed [expr {int(round($group * $per_group))}] [expr {int(round(($group + 1) * $per_group)) - 1}]]
+      set name "clkfan_${split}_$group"
+      set cell [odb::dbInst_create $block $buffer $name]
+      set branch [odb::dbNet_create $block "${name}_net"]
+      $branch setSigType CLOCK
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $branch
+      set x_sum 0
+      set y_sum 0
+      foreach member $members {
+        lassign $member x y load
+        $load disconnect
+        $load connect $branch
+        incr x_sum $x
+        incr y_sum $y
+      }
+      $cell setLocation [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]
+      $cell setPlacementStatus PLACED
+    }
+    puts "cts: [$net getName] split into $groups branches of [llength $keyed] loads"
+    incr split
+  }
+  puts "cts: $split clock nets split"
+}

@@ -200,3 +200,28 @@ signoff: $(BUILD_DIR)/7_final.gds
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: all checks passed"
+
+# Power ratios, clock gating, operand isolation and utilization
+# These read the final database. Set FINAL_ODB to check another stage, for example
+# build/sharpen/4_place.odb, and the power figures then rest on placement estimates.
+FINAL_ODB ?= $(BUILD_DIR)/7_final.odb
+POWER_DIR ?= $(BUILD_DIR)/power
+ISOLATION_DIR ?= $(BUILD_DIR)/isolation
+
+.PHONY: power gated-flops isolation utilization
+
+power:
+	@mkdir -p $(LOGS)
+	ODB=$(FINAL_ODB) WORK_DIR=$(POWER_DIR) scripts/power_ratios.sh 2>&1 | tee $(LOGS)/power.log
+
+gated-flops:
+	@mkdir -p $(LOGS)
+	ODB=$(FINAL_ODB) $(OPENROAD) scripts/gated_flops.tcl 2>&1 | tee $(LOGS)/gated_flops.log
+
+isolation:
+	@mkdir -p $(LOGS)
+	WORK_DIR=$(ISOLATION_DIR) scripts/isolation_toggles.sh 2>&1 | tee $(LOGS)/isolation.log
+
+utilization:
+	@mkdir -p $(LOGS)
+	ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl 2>&1 | tee $(LOGS)/utilization.log

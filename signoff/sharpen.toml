@@ -48,3 +48,13 @@ reason = "in test mode the synchroniser is bypassed and the tester drives the re
 what = "latch"
 names = ["*lockup*"]
 reason = "the lockup latch between the axi_clk and core_clk parts of scan chain 7"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_luma_tdata[12]", "m_axis_luma_tdata[13]", "m_axis_luma_tdata[14]", "m_axis_luma_tdata[15]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the top four TDATA bits are driven low by the specification, and the only responses are OKAY and SLVERR, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_luma_tdata[12]", "s_axis_luma_tdata[13]", "s_axis_luma_tdata[14]", "s_axis_luma_tdata[15]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the top four TDATA bits are ignored by the specification, and registers are whole 32-bit words, so address bits 1:0 select nothing"

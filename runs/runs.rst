@@ -35,3 +35,30 @@ standard cells and macros.
      - not routed
      - not routed
      - 56%
+   * - 004
+     - E = 12, before re-pipelining, 3,500 by 875 um
+     - GDS
+     - -0.273 (sign-off)
+     - not recorded
+     - -0.152 (sign-off, slow)
+     - 0
+     - 0 router violations, 11 antenna nets
+     - 61%
+   * - 005
+     - E = 12, re-pipelined (frozen), 3,500 by 875 um
+     - placement
+     - +0.323
+     - 0
+     - -0.297 (before the tree)
+     - not routed
+     - not routed
+     - 59%
+   * - 006
+     - frozen RTL, 3,680 by 920 um
+     - GDS, sign-off
+     - -0.330 (sign-off)
+     - -0.688 (sign-off)
+     - -0.125 (sign-off)
+     - 0
+     - 0 router violations, 0 antenna
+     - 60.4%

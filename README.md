@@ -12,9 +12,10 @@ gradient lines), explicit clock gates and operand isolation, laid out as a 4:1 s
 ![Routed block](runs/006_final.png)
 
 The block is **not signed off**. The RTL is frozen, and the block is routed to a GDS with no
-router violations. The sign-off command, run on that GDS in both modes, still finds hold misses
-of up to 0.125 ns, one AXI4-Lite read path 0.330 ns short at the slow corner, a few slew and
-capacitance misses, and the items listed in signoff/pending.
+router violations, and LVS, equivalence, gate-level simulation, routing, antenna, grid and IR
+checks pass on it. The sign-off command, run on that GDS in both modes, still finds hold misses
+of up to 0.125 ns, AXI4-Lite paths 0.330 ns short at the slow corner, a few slew and capacitance
+misses, and the items listed in signoff/pending. The DRC deck had not finished on this GDS.
 
 ## Targets and results
 
@@ -29,11 +30,11 @@ capacitance misses, and the items listed in signoff/pending.
 | Luma input and output delay | 3.3 ns / 3.3 ns | met in setup; input hold misses by up to 0.125 ns at the fast corner | runs 006 |
 | AXI4-Lite input and output delay | 9.2 ns of 16.7 ns | s_axil_araddr to the read data register 0.330 ns short | runs 006 |
 | SRAM landing margin (R10) | positive at the slow corner | +0.53 ns (L1) to +0.94 ns, routed, flow extraction | runs 006 |
-| Idle power | standard cells at most 15% of full load | 2.7% (placement estimate) | runs 006 |
-| Partial load | at most 65% of full load | 63.1% standard cells, 57.9% total (placement estimate; macro power from the SRAM Liberty) | runs 006 |
+| Idle power | standard cells at most 15% of full load | 4.6% (5.07 of 110.5 mW, routed netlist and parasitics, typical) | runs 006 |
+| Partial load | at most 65% of full load | 65.2% standard cells (missed), 62.2% total (routed; macro power an estimate from the SRAM Liberty) | runs 006 |
 | Flops behind clock gates | at least 90% | 96.9% (8,105 of 8,362) on the routed database | runs 006 |
-| Operand isolation | at most 10% of the textured toggle rate | see signoff/pending | runs 006 |
-| Static IR drop | at most 3% per rail | see the sign-off figures in runs 006 | runs 006 |
+| Operand isolation | at most 10% of the textured toggle rate | steering inputs 0.02%, gain inputs 0.03% (RTL simulation) | runs 006 |
+| Static IR drop | at most 3% per rail | 0.16% (sign-off, workload power 115.1 mW) | runs 006 |
 | Scan | eight chains, all flops | eight chains of 1,045 or 1,046 flops; shift simulation passes on the routed netlist | runs 006 |
 | Sign-off | SIGNOFF PASS | not reached; open items in signoff/pending | runs 006 |
 

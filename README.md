@@ -64,7 +64,7 @@ sign-off (`make signoff`) takes about two hours with 8 threads and is not part o
 | doc/ | specification, interface, integration notes, design review |
 | rtl/ | SystemVerilog, one module per file |
 | model/ | bit-exact Python model and the case generator |
-| tb/, tests/ | testbench, generated cases, eigen unit bench, scan, four-state and power helpers |
+| tb/, tests/ | testbench, generated cases, eigen unit bench, and the sources of the scan, four-state and power checks |
 | constraints/ | SDC for the func and shift modes |
 | flow/, scripts/, Makefile | the Tcl flow and the project's own checks |
 | signoff/ | sign-off configuration, the specification's locked limits and the open items |

@@ -17,24 +17,28 @@ fail() {
 cd "$ROOT" || fail "cannot enter $ROOT"
 mkdir -p "$WORK_DIR" || fail "cannot create $WORK_DIR"
 
-# Multiplier input registers, by module and by multiplier
+# Multiplier inputs, by module and by multiplier
+# in_detail is the gain multiplier port fed straight from the out_detail register of
+# steer_blend, so its toggles are those of that register.
 STEER_SCOPE=power_top.dut.u_pixel_path.u_steer_blend
-STEER_REGISTERS="cos2_2 basis1_2 sin2_2 basis2_2 coherence5 difference out_detail"
+STEER_INPUTS="cos2_2 basis1_2 sin2_2 basis2_2 coherence6 difference"
 GAIN_SCOPE=power_top.dut.u_pixel_path.u_gain_output
-GAIN_REGISTERS="gain"
+GAIN_INPUTS="gain in_detail"
 declare -A INPUTS
 INPUTS[steering]="cos2_2 basis1_2 sin2_2 basis2_2"
-INPUTS[gain]="gain out_detail"
-INPUTS[blend]="coherence5 difference"
+INPUTS[gain]="gain in_detail"
+INPUTS[blend]="coherence6 difference"
 
-# check that the registers keep their names in the RTL
-for name in $STEER_REGISTERS; do
-  grep -Eq "^\s*$name\s*<=" rtl/steer_blend.sv || fail "no register $name in rtl/steer_blend.sv"
+# check that each name is still an operand of a product in the RTL
+for name in $STEER_INPUTS; do
+  grep -Eq "<=.*(\*.*\b$name\b|\b$name\b.*\*)" rtl/steer_blend.sv \
+    || fail "$name is no multiplier operand in rtl/steer_blend.sv"
 done
-for name in $GAIN_REGISTERS; do
-  grep -Eq "^\s*$name\s*<=" rtl/gain_output.sv || fail "no register $name in rtl/gain_output.sv"
+for name in $GAIN_INPUTS; do
+  grep -Eq "<=.*(\*.*\b$name\b|\b$name\b.*\*)" rtl/gain_output.sv \
+    || fail "$name is no multiplier operand in rtl/gain_output.sv"
 done
-echo "isolation: registers $STEER_REGISTERS $GAIN_REGISTERS found in the RTL"
+echo "isolation: multiplier operands $STEER_INPUTS $GAIN_INPUTS found in the RTL"
 
 # Build the RTL with the activity top
 RTL_FILES=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
@@ -61,8 +65,8 @@ for run in workload flat_noise; do
   echo "isolation: $run window $start_ns to $end_ns ns, $cycles cycles"
 
   declare -A TOGGLES=()
-  counts=$(python3 tests/power/vcd_activity.py toggles "$vcd" "$end_ns" $STEER_SCOPE $STEER_REGISTERS &&
-           python3 tests/power/vcd_activity.py toggles "$vcd" "$end_ns" $GAIN_SCOPE $GAIN_REGISTERS) \
+  counts=$(python3 tests/power/vcd_activity.py toggles "$vcd" "$end_ns" $STEER_SCOPE $STEER_INPUTS &&
+           python3 tests/power/vcd_activity.py toggles "$vcd" "$end_ns" $GAIN_SCOPE $GAIN_INPUTS) \
     || fail "cannot count toggles in $vcd"
   while read -r name bits toggles; do
     [[ "$toggles" =~ ^[0-9]+$ ]] || fail "unparsed count in $run: $name $bits $toggles"

@@ -109,13 +109,13 @@ for run in workload partial idle; do
   figures=$(python3 -c '
 import json, sys
 report = json.load(open(sys.argv[1]))
-total = report["Total"]["total"] * 1000
-macro = report["Macro"]["total"] * 1000
-print("%.3f %.3f %.3f" % (total, macro, total - macro))
+power = {group: report[group]["total"] * 1000 for group in ("Total", "Macro", "Clock", "Sequential", "Combinational")}
+print("%.3f %.3f %.3f %.3f %.3f %.3f" % (power["Total"], power["Macro"], power["Total"] - power["Macro"],
+                                         power["Clock"], power["Sequential"], power["Combinational"]))
 ' "$WORK_DIR/$run.power.json") || fail "cannot read $WORK_DIR/$run.power.json"
-  read -r TOTAL[$run] MACRO[$run] STANDARD[$run] <<< "$figures"
+  read -r TOTAL[$run] MACRO[$run] STANDARD[$run] clock sequential combinational <<< "$figures"
   awk -v p="${STANDARD[$run]}" 'BEGIN { exit !(p > 0) }' || fail "$run standard-cell power is not positive"
-  say "$run standard cells ${STANDARD[$run]} mW"
+  say "$run standard cells ${STANDARD[$run]} mW (clock $clock, sequential $sequential, combinational $combinational)"
   say "$run macros ${MACRO[$run]} mW, total ${TOTAL[$run]} mW (estimate from the SRAM Liberty)"
 done
 

@@ -243,6 +243,9 @@ The control port is an AXI4-Lite slave with a 12-bit byte address and 32-bit dat
    * - Address
      - Bits 1 and 0 are ignored. An address outside the map answers SLVERR, and a read of it
        returns 0
+   * - Stability
+     - The block samples AWADDR, WDATA, WSTRB and ARADDR in the cycle before its READY, so
+       they must stay stable while VALID waits, as the protocol requires
 
 Registers
 ---------

@@ -805,7 +805,20 @@ RTL freeze
 The RTL is frozen at the version that first met the latency and timing plan: EIGEN_BITS 12, K of
 45 cycles, 31,746 synthesised standard cells (30,930 without buffers and ties) with 8,362 flops
 and 178 clock gates. From here on an RTL change needs a reason from a timing or power report, a
-review finding or a failing test.
+review finding or a failing test. The changes since the freeze are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - The AXI4-Lite write request and read address are captured in registers in the cycle
+       before the handshake, and the decode and read multiplexer work from them. Port timing
+       and the cycle count of a transfer are unchanged
+     - Sign-off timing of routed run 006 missed setup at the slow corner by 0.330 ns from
+       ``s_axil_araddr`` to the read data register, and by up to 0.035 ns from the write decode
+       to three gain-byte clock-gate enables, after the 9.2 ns input budget
 
 ::
 

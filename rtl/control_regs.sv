@@ -81,6 +81,10 @@ module control_regs (
 
   // Write channel
   logic         write_ready;
+  logic         write_capture;
+  logic [11:0]  write_address;
+  logic [31:0]  write_data;
+  logic [3:0]   write_strobe;
   logic         write_fire;
   logic [9:0]   write_word;
   logic         write_control;
@@ -104,12 +108,15 @@ module control_regs (
   // Read channel
   logic         read_ready;
   logic         read_fire;
+  logic [11:0]  read_address;
   logic [9:0]   read_word;
   logic [31:0]  read_value;
   logic         read_mapped;
   logic         rdata_clk;
 
   // Gated clocks
+  logic         write_capture_clk;
+  logic         read_capture_clk;
   logic         control_clk;
   logic         frame_size_clk;
   logic         threshold_clk;
@@ -141,27 +148,52 @@ module control_regs (
   assign s_axil_awready = write_ready;
   assign s_axil_wready  = write_ready;
 
+  // Capture the write request in the cycle before the handshake
+  // The request is held stable while AWVALID and WVALID wait for the ready, so the decode
+  // works from these registers and not from the ports, whose budget leaves too little of
+  // the axi_clk period for the gain-byte decode.
+  assign write_capture = s_axil_awvalid & s_axil_wvalid & ~write_ready;
+
+  clock_gate u_write_capture_gate (
+    .clk       (axi_clk),
+    .enable    (write_capture),
+    .scan_en   (scan_en),
+    .gated_clk (write_capture_clk)
+  );
+
+  always_ff @(posedge write_capture_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      write_address <= '0;
+      write_data    <= '0;
+      write_strobe  <= '0;
+    end else begin
+      write_address <= s_axil_awaddr;
+      write_data    <= s_axil_wdata;
+      write_strobe  <= s_axil_wstrb;
+    end
+  end
+
   // Decode the write
-  assign write_word       = s_axil_awaddr[11:2];
+  assign write_word       = write_address[11:2];
   assign write_control    = write_word == WORD_CONTROL;
   assign write_frame_size = write_word == WORD_FRAME_SIZE;
   assign write_threshold  = write_word == WORD_THRESHOLD;
   assign write_noise      = write_word == WORD_NOISE;
   assign write_trace      = write_word == WORD_TRACE;
   assign write_status     = write_word == WORD_STATUS;
-  assign write_gain       = s_axil_awaddr[11:6] == 6'b000100;
+  assign write_gain       = write_address[11:6] == 6'b000100;
   assign write_mapped     = write_control | write_frame_size | write_threshold | write_noise
                           | write_trace | write_status | write_gain;
 
   // Merge the written bytes into the current values
-  assign merged_line_length[7:0]   = s_axil_wstrb[0] ? s_axil_wdata[7:0]   : stage_line_length[7:0];
-  assign merged_line_length[10:8]  = s_axil_wstrb[1] ? s_axil_wdata[10:8]  : stage_line_length[10:8];
-  assign merged_frame_height[7:0]  = s_axil_wstrb[2] ? s_axil_wdata[23:16] : stage_frame_height[7:0];
-  assign merged_frame_height[10:8] = s_axil_wstrb[3] ? s_axil_wdata[26:24] : stage_frame_height[10:8];
-  assign merged_threshold[7:0]     = s_axil_wstrb[0] ? s_axil_wdata[7:0]   : stage_threshold[7:0];
-  assign merged_threshold[11:8]    = s_axil_wstrb[1] ? s_axil_wdata[11:8]  : stage_threshold[11:8];
-  assign merged_noise_floor[7:0]   = s_axil_wstrb[0] ? s_axil_wdata[7:0]   : stage_noise_floor[7:0];
-  assign merged_noise_floor[15:8]  = s_axil_wstrb[1] ? s_axil_wdata[15:8]  : stage_noise_floor[15:8];
+  assign merged_line_length[7:0]   = write_strobe[0] ? write_data[7:0]   : stage_line_length[7:0];
+  assign merged_line_length[10:8]  = write_strobe[1] ? write_data[10:8]  : stage_line_length[10:8];
+  assign merged_frame_height[7:0]  = write_strobe[2] ? write_data[23:16] : stage_frame_height[7:0];
+  assign merged_frame_height[10:8] = write_strobe[3] ? write_data[26:24] : stage_frame_height[10:8];
+  assign merged_threshold[7:0]     = write_strobe[0] ? write_data[7:0]   : stage_threshold[7:0];
+  assign merged_threshold[11:8]    = write_strobe[1] ? write_data[11:8]  : stage_threshold[11:8];
+  assign merged_noise_floor[7:0]   = write_strobe[0] ? write_data[7:0]   : stage_noise_floor[7:0];
+  assign merged_noise_floor[15:8]  = write_strobe[1] ? write_data[15:8]  : stage_noise_floor[15:8];
 
   // Reject a frame size the stream cannot run
   assign frame_size_bad = merged_line_length[1:0] != 2'b00
@@ -179,7 +211,7 @@ module control_regs (
 
   clock_gate u_control_gate (
     .clk       (axi_clk),
-    .enable    ((commit & write_control & s_axil_wstrb[0]) | update_clear),
+    .enable    ((commit & write_control & write_strobe[0]) | update_clear),
     .scan_en   (scan_en),
     .gated_clk (control_clk)
   );
@@ -193,15 +225,15 @@ module control_regs (
     end else if (update_clear) begin
       stage_update <= 1'b0;
     end else begin
-      stage_bypass <= s_axil_wdata[0];
-      stage_update <= s_axil_wdata[1];
+      stage_bypass <= write_data[0];
+      stage_update <= write_data[1];
     end
   end
 
   // FRAME_SIZE
   clock_gate u_frame_size_gate (
     .clk       (axi_clk),
-    .enable    (commit & write_frame_size & (|s_axil_wstrb)),
+    .enable    (commit & write_frame_size & (|write_strobe)),
     .scan_en   (scan_en),
     .gated_clk (frame_size_clk)
   );
@@ -219,7 +251,7 @@ module control_regs (
   // COHERENCE_THRESHOLD
   clock_gate u_threshold_gate (
     .clk       (axi_clk),
-    .enable    (commit & write_threshold & (|s_axil_wstrb[1:0])),
+    .enable    (commit & write_threshold & (|write_strobe[1:0])),
     .scan_en   (scan_en),
     .gated_clk (threshold_clk)
   );
@@ -235,7 +267,7 @@ module control_regs (
   // NOISE_FLOOR
   clock_gate u_noise_gate (
     .clk       (axi_clk),
-    .enable    (commit & write_noise & (|s_axil_wstrb[1:0])),
+    .enable    (commit & write_noise & (|write_strobe[1:0])),
     .scan_en   (scan_en),
     .gated_clk (noise_clk)
   );
@@ -251,7 +283,7 @@ module control_regs (
   // TRACE_SCALE
   clock_gate u_trace_gate (
     .clk       (axi_clk),
-    .enable    (commit & write_trace & s_axil_wstrb[0]),
+    .enable    (commit & write_trace & write_strobe[0]),
     .scan_en   (scan_en),
     .gated_clk (trace_clk)
   );
@@ -260,7 +292,7 @@ module control_regs (
     if (!axi_rst_n) begin
       stage_trace_scale <= RESET_TRACE_SCALE;
     end else begin
-      stage_trace_scale <= s_axil_wdata[4:0];
+      stage_trace_scale <= write_data[4:0];
     end
   end
 
@@ -268,7 +300,7 @@ module control_regs (
   for (genvar entry = 0; entry < 64; entry++) begin : g_gain
     clock_gate u_gain_gate (
       .clk       (axi_clk),
-      .enable    (commit & write_gain & s_axil_awaddr[5:2] == 4'(entry / 4) & s_axil_wstrb[entry % 4]),
+      .enable    (commit & write_gain & write_address[5:2] == 4'(entry / 4) & write_strobe[entry % 4]),
       .scan_en   (scan_en),
       .gated_clk (gain_clk[entry])
     );
@@ -279,7 +311,7 @@ module control_regs (
       if (!axi_rst_n) begin
         gain_byte <= 8'h00;
       end else begin
-        gain_byte <= s_axil_wdata[8 * (entry % 4) +: 8];
+        gain_byte <= write_data[8 * (entry % 4) +: 8];
       end
     end
 
@@ -299,13 +331,13 @@ module control_regs (
 
       if (line_error_pending) begin
         status_line_error <= 1'b1;
-      end else if (commit & write_status & s_axil_wstrb[0] & s_axil_wdata[0]) begin
+      end else if (commit & write_status & write_strobe[0] & write_data[0]) begin
         status_line_error <= 1'b0;
       end
 
       if (frame_error_pending) begin
         status_frame_error <= 1'b1;
-      end else if (commit & write_status & s_axil_wstrb[0] & s_axil_wdata[1]) begin
+      end else if (commit & write_status & write_strobe[0] & write_data[1]) begin
         status_frame_error <= 1'b0;
       end
     end
@@ -332,14 +364,32 @@ module control_regs (
 
   assign s_axil_arready = read_ready;
 
+  // Capture the read address in the cycle before the handshake
+  // ARADDR is stable while ARVALID waits for ARREADY, so the read multiplexer works from
+  // this register and not from the port, whose budget leaves too little of the period.
+  clock_gate u_read_capture_gate (
+    .clk       (axi_clk),
+    .enable    (s_axil_arvalid & ~read_ready),
+    .scan_en   (scan_en),
+    .gated_clk (read_capture_clk)
+  );
+
+  always_ff @(posedge read_capture_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      read_address <= '0;
+    end else begin
+      read_address <= s_axil_araddr;
+    end
+  end
+
   // Select the read value
-  assign read_word = s_axil_araddr[11:2];
+  assign read_word = read_address[11:2];
 
   always_comb begin
     read_value  = 32'h0000_0000;
     read_mapped = 1'b1;
-    if (s_axil_araddr[11:6] == 6'b000100) begin
-      read_value = stage_gain[32 * s_axil_araddr[5:2] +: 32];
+    if (read_address[11:6] == 6'b000100) begin
+      read_value = stage_gain[32 * read_address[5:2] +: 32];
     end else begin
       case (read_word)
         WORD_CONTROL:    read_value = {30'd0, stage_update, stage_bypass};

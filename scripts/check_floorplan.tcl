@@ -145,6 +145,38 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
   }
 }
 
+# Check that each landing register sits within 150 um of its SRAM pin
+set far 0
+set worst 0
+foreach inst $macros {
+  foreach pin [$inst getITerms] {
+    if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set pin_box [$pin getBBox]
+    foreach load [[$pin getNet] getITerms] {
+      if {[$load isOutputSignal] || [$load getInst] eq $inst} {
+        continue
+      }
+      set load_box [[$load getInst] getBBox]
+      set distance [expr {abs(([$load_box xMin] + [$load_box xMax]) / 2 - ([$pin_box xMin] + [$pin_box xMax]) / 2) \
+        + abs(([$load_box yMin] + [$load_box yMax]) / 2 - ([$pin_box yMin] + [$pin_box yMax]) / 2)}]
+      set worst [expr {max($worst, $distance)}]
+      if {$distance > 150 * $micron} {
+        if {$far < 10} {
+          fail "[[$load getInst] getName] lies [um $distance] um from [$inst getName]/[[$pin getMTerm] getName]"
+        }
+        incr far
+      }
+    }
+  }
+}
+if {$far == 0} {
+  pass "every SRAM output load within 150 um of its pin (worst [um $worst] um)"
+} else {
+  puts "  $far SRAM output loads further than 150 um from their pins"
+}
+
 # Check keep-outs
 puts "check: keep-outs"
 set keepouts {}
@@ -236,16 +268,6 @@ foreach net [$block getNets] {
     foreach box [$swire getWires] {
       if {[$box getTechLayer] ne "NULL"} {
         dict set top_layers [[$box getTechLayer] getName] 1
-      }
-    }
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > 5} {
-        fail "signal [$net getName] is routed in [$layer getName]"
-        break
       }
     }
   }

@@ -971,5 +971,29 @@ drop, DRC and LVS. The project's own scripts cover the rest.
      - Utilization near 53%, keep-outs, pin sides, macro orientation and edge, eight balanced
        chains with chain 7 and its latch in order, routing layers
 
-No block-level figure is measured yet. Cell area, K, throughput, power, timing and IR drop will be
-recorded in ``runs/`` as the flow runs, and the README compares them with the targets.
+The measured figures are recorded in ``runs/`` for each run, and the README compares them with
+the targets.
+
+Mutants that survive
+~~~~~~~~~~~~~~~~~~~~
+
+The mutation check passes, but three mutants of the drawn set survive the bench. None of them
+changes an output beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Finding
+   * - gradient_store, the lane compare ``lane == 2'd1`` of the read inverted in bit 0
+     - No bench run shows a difference. It has not been analysed further, so it stays listed as
+       a weakness of the bench
+   * - sram_512x64, the clock-gate enable ``enable | read_done`` stuck at 1
+     - The gate stays open, which costs power only. The macro enable still qualifies every
+       access, so the output is unchanged, and only the power figures can see it
+   * - gradient_tensor, the saturation value ``8'sh80`` below -128 changed
+     - Equivalent. The rounded Sobel sum is at least -16,320, so after the shift by 7 it never
+       falls below -128 and that arm is never taken. A Yosys SAT proof with every flop as a free
+       input shows the compare constant 0. The command's own equivalence proof of this mutant
+       needs about 24 s of CPU, just over its limit, so some draws count it as a survivor

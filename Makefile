@@ -36,7 +36,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 LOGS := $(BUILD_DIR)/logs
 SETUP := $(FLOW_DIR)/setup.tcl $(SDC_FILE)
 
-.PHONY: synth floorplan pdn place cts route final flow-ci check-floorplan clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final flow-ci check-floorplan clean FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -44,6 +44,7 @@ pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_route.odb
+eco: $(BUILD_DIR)/6_eco.odb
 final: $(BUILD_DIR)/7_final.gds
 
 # Stage stamps hold a hash of the stage's scripts and settings, and are rewritten only
@@ -108,10 +109,16 @@ $(BUILD_DIR)/6_route.stamp: FORCE
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/5_cts.odb $(BUILD_DIR)/6_route.stamp
 	$(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/6_route.log
 
+$(BUILD_DIR)/6_eco.stamp: FORCE
+	$(call stamp,$(SETUP) $(FLOW_DIR)/eco.tcl,)
+
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/6_eco.stamp
+	$(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
+
 $(BUILD_DIR)/7_final.stamp: FORCE
 	$(call stamp,$(SETUP) $(FLOW_DIR)/finish.tcl,)
 
-$(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/6_route.odb $(BUILD_DIR)/7_final.stamp
+$(BUILD_DIR)/7_final.odb: $(BUILD_DIR)/6_eco.odb $(BUILD_DIR)/7_final.stamp
 	$(OPENROAD) $(FLOW_DIR)/finish.tcl 2>&1 | tee $(LOGS)/7_final.log
 
 # GDS from the final DEF by KLayout, with the platform's technology and the kit's GDS
@@ -188,16 +195,21 @@ handoff: $(BUILD_DIR)/7_final.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)
 	cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(HANDOFF)/
 	ls -l $(HANDOFF)
 
-# Sign-off: rebuild to GDS, run the sign-off command in both modes, then the project's
-# own checks. Every check runs even when an earlier one fails, and the target fails if any did.
+# Sign-off: rebuild to GDS, then run the sign-off command in both modes and, beside it, the
+# project's own checks. Every check runs even when another fails, and the target fails if
+# any did.
 OWN_CHECKS := scan-sim xcheck power gated-flops isolation utilization
 
 signoff: $(BUILD_DIR)/7_final.gds
+	@mkdir -p $(LOGS)
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/sharpen || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/sharpen > $(LOGS)/signoff.log 2>&1 & \
+	signoff_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check NUM_THREADS=2 || failed="$$failed $$check"; \
 	done; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	cat $(LOGS)/signoff.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: all checks passed"
 

@@ -1,7 +1,7 @@
 # Final views and timing
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
-load_stage 6_route
+load_stage 6_eco
 
 # Write the views before extraction, which drops the router's patches
 write_def $build/7_final.def

@@ -1,0 +1,215 @@
+# Post-route repair
+source $::env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
+load_stage 6_route
+set block [ord::get_db_block]
+
+# Read the extracted routes into every corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_route.spef
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $build/6_route.spef
+}
+report_stage_timing 6_eco_extracted
+
+# Note the cells before the changes
+set old_cells {}
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# Open the routes for incremental changes, with the route stage's layer settings
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+# Find the clock buffers that run through the blanking
+# Buffers between the clock ports and the leaf gates toggle in every cycle of a frame,
+# blanking included, and hold the partial-load power up. Those that drive only other
+# buffers and gates are sg13g2_buf_16 as the tree builder left them, and are given
+# sg13g2_buf_8.
+proc gates_above {inst} {
+  set gates {}
+  while {1} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $gates
+    }
+    if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend gates [$driver getName]
+    }
+    set inst $driver
+  }
+}
+
+set small_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set downsized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+    continue
+  }
+  set trunk 1
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst && [[$load getMaster] getName] ni {sg13g2_buf_16 sg13g2_buf_8 sg13g2_slgcp_1}} {
+      set trunk 0
+    }
+  }
+  set gates [gates_above $inst]
+  if {$trunk && ([llength $gates] == 0 || $gates eq "u_unit_gate.u_cell")} {
+    $inst swapMaster $small_buffer
+    incr downsized
+  }
+}
+puts "eco: $downsized clock trunk buffers above the leaf gates downsized to sg13g2_buf_8"
+
+# Find clock pins over the slew target at the typical corner
+# A gated stage whose registers spread along the data path can leave one leaf buffer
+# driving a millimetre of wire. The limit is 150 ps at the typical corner, and 135 ps
+# is kept as the target.
+set slow_pins {}
+set leaves {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] < 0.135} {
+    continue
+  }
+  sta::redirect_string_begin
+  report_slews -corner typ $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+    error "eco: unread slew report for [get_full_name $pin]: $text"
+  }
+  if {max($rise, $fall) >= 0.135} {
+    lappend slow_pins $pin
+    dict set leaves [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+  }
+}
+puts "eco: [llength $slow_pins] clock pins at 135 ps or more on [dict size $leaves] leaf nets"
+
+# Give each run of nearby loads on those leaves a buffer of its own
+# Loads are sorted along x and cut into runs no wider than 200 um. A leaf whose loads
+# sit together far from their driver also gets a buffer beside them.
+set buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set span [expr {200 * [$block getDbUnitsPerMicron]}]
+set split 0
+foreach leaf [dict keys $leaves] {
+  set net [$block findNet $leaf]
+  set keyed {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend keyed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  set runs {}
+  set run {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    if {[llength $run] && [lindex $entry 0] - [lindex $run 0 0] > $span} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $entry
+  }
+  lappend runs $run
+  set index 0
+  foreach members $runs {
+    set name "clkleaf_${split}_$index"
+    set cell [odb::dbInst_create $block $buffer $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $branch
+    set x_sum 0
+    set y_sum 0
+    foreach member $members {
+      lassign $member x y iterm
+      $iterm disconnect
+      $iterm connect $branch
+      incr x_sum $x
+      incr y_sum $y
+    }
+    $cell setLocation [expr {$x_sum / [llength $members]}] [expr {$y_sum / [llength $members]}]
+    $cell setPlacementStatus PLACED
+    incr index
+  }
+  puts "eco: $leaf split into [llength $runs] runs of [llength $keyed] loads"
+  incr split
+}
+
+# Repair capacitance and slew, then setup and hold on the extracted routes
+# A hold margin of 0.03 ns was used up between the flow and sign-off before, so the
+# margin here is 0.06 ns.
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
+repair_timing -hold -hold_margin 0.06 -match_cell_footprint
+
+# Legalise the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: [expr {[llength [$block getInsts]] - [llength $locked]}] cells new, resized or moved"
+
+# Drop every signal wire
+# The router cannot take over the routes of an earlier session on this block. It reads
+# the off-track SRAM and port access back as non-orthogonal wires (DRT-1010), and with
+# those nets cleared it still started from 340,000 violations. Every signal net is
+# therefore routed again from the global routes, which keep their paths except where
+# the changes above touched them.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco: wires of $cleared nets cleared"
+
+# Route every signal net
+global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
+detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
+
+# Repair antennas on the new routes, in three rounds at most
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas sg13g2_antennanp
+  global_connect
+  detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
+  incr round
+}
+check_antennas -report_file $build/reports/6_eco_antenna.rpt
+
+# Fill the rows again
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+save_stage 6_eco

@@ -97,7 +97,8 @@ that covers the fix.
      - Moderate
      - The landing register is a gated scan flop with no mux, within 150 um of the pins and on the
        macro's leaf buffer. Useful skew, then a two-cycle path with an assertion, are the fallbacks
-     - place and route stages (landing paths reported by name at the slow corner), sign-off timing
+     - place and route stages (landing paths reported by name at the slow corner), floorplan
+       check (every A_DOUT load within 150 um of its pin), sign-off timing
    * - R11
      - core_clk spans 3.5 mm with about 6,000 sinks (about 3 ns of insertion at slow), axi_clk has
        about 700 sinks near the west edge (about 1.3 ns). Before repair, the axi-to-core copy paths

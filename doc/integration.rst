@@ -175,7 +175,8 @@ the new one arrives, and the new bit before the next core_clk edge.
 
 Keep the arrival of the test clock at core_clk within 23 ns of its arrival at axi_clk, either way.
 The difference between the two trees inside the block comes off this figure. The clock script
-matches them, and their measured insertion delays will be in the run record of the clock tree stage.
+matches them. In run 011 the mean insertion delays of core_clk and axi_clk were 3.965 and 3.945 ns
+at the slow corner and 1.953 and 1.723 ns at the fast corner.
 The block's shift timing is signed off with both ports on one clock and no skew between them.
 
 Supply and power grid
@@ -190,4 +191,36 @@ the block.
 The block is held to a static IR drop of 3% on each rail, measured from its TopMetal1 pins at the
 workload's power. The drop of the chip grid from the pads to those pins adds to that of the block,
 so the chip's grid must keep its own drop within the chip's budget for these rails minus the
-block's 3%. The block's power and its drop are not measured yet.
+block's 3%. Sign-off measured 0.20% (2.4 mV) at the workload's 114.5 mW on run 011's layout.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final database to ``build/sharpen/handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - sharpen.gds
+     - The layout, with the SRAMs' own layout merged in
+   * - sharpen.lef
+     - Abstract with the pins and the occupied layers
+   * - sharpen.v
+     - Scan-inserted netlist of the final database
+   * - sharpen.spef
+     - Parasitics of the flow's extraction, unscaled
+   * - sharpen_slow.lib, sharpen_typ.lib, sharpen_fast.lib
+     - Timing models, each written in a session that loads only its own corner
+   * - sharpen_func.sdc, sharpen_shift.sdc
+     - Constraints by mode
+
+The power reports at idle, partial and full load come from ``make power``, which writes
+``idle.power.json``, ``partial.power.json`` and ``workload.power.json`` to
+``build/sharpen/power``.
+
+The SDC sets the port budgets from the mean clock arrival at the registers with a procedure of
+the sign-off command (``/opt/signoff/sdc.tcl``), so a chip-level session that reads it needs that
+command installed, or must replace those lines with its own budgets.

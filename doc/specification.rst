@@ -629,6 +629,14 @@ therefore adds a delay at the axi_clk root matched to the measured insertion del
 hold repair handles the rest. Each SRAM clock pin sits on the same leaf buffer as its landing
 register.
 
+The trunk between the clock ports and the leaf gates toggles in every cycle of a frame, blanking
+included, so its power does not fall with the pixel rate and sets the floor of the partial-load
+figure. After routing, the ECO stage gives every trunk buffer that drives only buffers and gates
+the sg13g2_buf_8 in place of the tree builder's sg13g2_buf_16. It also gives a leaf whose clock
+pins exceed 135 ps at the typical corner (against the limit of 150 ps) a buffer for each run of
+loads within 200 um, because a stage whose registers spread along the data path can leave one
+leaf buffer driving a millimetre of wire.
+
 Clock gating
 ~~~~~~~~~~~~
 

@@ -4,11 +4,26 @@ set ::clock_tree_built 1
 load_stage 6_route
 set block [ord::get_db_block]
 
-# Read the extracted routes into every corner
+# Restore the kit's via resistances before extraction
+# The platform's wire settings give each via about 2 ohms for placement estimates, and
+# extraction keeps that value. The tech LEF gives 20 ohms (22 for Cont, 4 and 2.2 for the
+# top vias, none for Via3, which is taken as its neighbours).
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# Read the extracted routes into every corner, max RC at slow and min RC at fast
+# The kit has one extraction deck. Capacitance is scaled by 1.12 at the slow corner and
+# 0.88 at the fast one, as sign-off does. Unscaled, a long eigen path read 0.36 ns
+# better than at sign-off.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_route.spef
-foreach corner {slow typ fast} {
-  read_spef -corner $corner $build/6_route.spef
+foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
+  exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $build/6_route.spef > $build/6_route_$corner.spef
+  if {[catch {exec grep -q "^\\*C_UNIT $scale PF" $build/6_route_$corner.spef}]} {
+    error "parasitics: no capacitance scale of $scale in $build/6_route_$corner.spef"
+  }
+  read_spef -corner $corner $build/6_route_$corner.spef
 }
 report_stage_timing 6_eco_extracted
 

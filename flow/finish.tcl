@@ -9,11 +9,23 @@ write_verilog $build/7_final.v
 save_stage 7_final
 save_layout_image 7_final
 
-# Extract parasitics for the final report, read back into every corner
+# Restore the kit's via resistances before extraction
+# The platform's wire settings give each via about 2 ohms for placement estimates, and
+# extraction keeps that value. The tech LEF gives 20 ohms (22 for Cont, 4 and 2.2 for the
+# top vias, none for Via3, which is taken as its neighbours).
+foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# Extract parasitics for the final report, max RC at slow and min RC at fast
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/7_final.spef
-foreach corner {slow typ fast} {
-  read_spef -corner $corner $build/7_final.spef
+foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
+  exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $build/7_final.spef > $build/7_final_$corner.spef
+  if {[catch {exec grep -q "^\\*C_UNIT $scale PF" $build/7_final_$corner.spef}]} {
+    error "parasitics: no capacitance scale of $scale in $build/7_final_$corner.spef"
+  }
+  read_spef -corner $corner $build/7_final_$corner.spef
 }
 report_stage_timing 7_final
 

@@ -62,3 +62,39 @@ standard cells and macros.
      - 0
      - 0 router violations, 0 antenna
      - 60.4%
+   * - 008
+     - frozen RTL, repair on the global routes, trunks split by span
+     - GDS, sign-off timing
+     - -0.207 (sign-off)
+     - -1.63 (sign-off)
+     - -0.065 (sign-off)
+     - 0
+     - 0 router violations
+     - 61.1%
+   * - 010
+     - frozen RTL, landing pull, leaves split by span
+     - GDS
+     - -0.171 (flow extraction)
+     - not recorded
+     - +0.011 (flow extraction)
+     - 0
+     - 0 router violations, 0 antenna
+     - not recorded
+   * - 011
+     - AXI4-Lite capture, landing pull, ECO stage
+     - GDS, ``make signoff``
+     - -0.339 (sign-off)
+     - -1.073 (sign-off)
+     - -0.018 (sign-off)
+     - 0
+     - 0 (DRC deck), 0 router violations, 0 antenna
+     - 60.2%
+   * - 012
+     - run 011 with the ECO on max and min RC parasitics
+     - GDS, sign-off without the DRC deck
+     - -0.100 (sign-off)
+     - -0.100 (sign-off)
+     - +0.053 (sign-off)
+     - 0
+     - DRC deck not run, 0 router violations, 0 antenna
+     - 60.2%

@@ -11,14 +11,15 @@ gradient lines), explicit clock gates and operand isolation, laid out as a 4:1 s
 
 ![Routed block](runs/012_final.png)
 
-The block is **not signed off**. It is routed to a GDS on the frozen outline, and the sign-off
-command passes it on LVS, equivalence, gate-level simulation, crossings, placement, routing,
-antennas, grid, IR drop, clocks and the power figures, with hold met in both modes at every
-corner. Two items still fail on the last GDS (run 012): one eigen path misses setup by 0.100 ns
-at the slow corner, and two SRAM data inputs see 0.76 ns of slew against 0.595 ns. The routed
-utilization is 60.2% against 53%. The DRC deck passed on run 011's GDS and was not run again on
-run 012's, whose wires were all routed again by its ECO stage. signoff/pending lists the misses
-with their figures.
+The block is **not signed off**. It is routed to a GDS on the frozen outline. On the last GDS
+(run 012) the sign-off command passes LVS, gate-level simulation, crossings, structure,
+placement, routing, antennas, grid, IR drop, clocks and power, with hold met in both modes at
+every corner. Equivalence, the bench, coverage and mutants passed in run 011's whole
+`make signoff`, on the same RTL and synthesized netlist. Two items still fail: one eigen path
+misses setup by 0.100 ns at the slow corner, and two SRAM data inputs see 0.76 ns of slew
+against 0.595 ns. The routed utilization is 60.2% against 53%. The DRC deck passed on run 011's
+GDS and was not run again on run 012's, whose wires were all routed again by its ECO stage.
+signoff/pending lists the misses with their figures.
 
 ## Targets and results
 

@@ -87,3 +87,8 @@ min = 1000
 [[goal]]
 figure = "bench_fixed_latency_cycles"
 max = 48
+
+# Outline fixed at RTL freeze, 3,680 by 920 um from 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3385600

@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it, and each finding
 below was shown with a failing case and fixed in the plan. Rows R1 to R11 come from the first
-review and rows S1 to S5 from the second, and the last column names the bench run or flow stage
-that covers the fix.
+review, rows S1 to S5 from the second, and rows G1 and G2 from the review of the activity gate
+change after RTL freeze, in which the change was simulated beside the previous RTL on every bench
+case and on long-blanking, gap, error and reset cases, with all outputs, status bits and stream
+state compared in every cycle. The last column names the bench run or flow stage that covers the
+fix.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +153,18 @@ that covers the fix.
      - A beat whose TLAST disagrees with its position is dropped, sets line_error and abandons the
        frame
      - errors (early TLAST, missing TLAST)
+   * - G1
+     - The gate closes in blanking, but the specification still says that the activity enable
+       changes only at frame boundaries and that the trunk below it toggles through blanking, so
+       an integrator or a later change would rely on a gate that is open between lines
+     - Moderate
+     - The sections on clocks and clock gating describe the gate as it now is, with the blanking
+       counter and line timer on the free clock
+     - specification, sections Clocks and Clock gating
+   * - G2
+     - 21 flops (blanking counter and line timer) move to the free clock, which lowers the share
+       of gated flops by about 0.2 points, and the gate closes only in blankings of at least 47
+       cycles, so the saving rests on the partial-load timing alone
+     - Minor
+     - None needed in the RTL. The gated-flop and power checks are run again on the routed result
+     - gated-flops and power checks of the closure run

@@ -307,7 +307,7 @@ product of [1 2 1] and [1 2 1].
 Eigen unit
 ~~~~~~~~~~
 
-The unit takes the tensor of one pixel per cycle and returns its results exactly 20 cycles later
+The unit takes the tensor of one pixel per cycle and returns its results exactly 22 cycles later
 for every E from 8 to 12. It contains two squarers (dn^2, en^2), one square root, two reciprocals
 (inv_r, inv_t) and three multipliers (dn inv_r, en inv_r, rn inv_t).
 
@@ -450,7 +450,7 @@ at most 48 cycles, the same in all frames, and independent of E and of the setti
      - 3
    * - Eigen unit
      - 16
-     - 20
+     - 22
    * - Threshold compare and steering
      - 5
      - 5
@@ -462,13 +462,13 @@ at most 48 cycles, the same in all frames, and independent of E and of the setti
      - 3
    * - K
      - 36
-     - 45
+     - 47
 
-The filter bank runs beside the gradient path and is not in the sum. The built K of 45 cycles is
+The filter bank runs beside the gradient path and is not in the sum. The built K of 47 cycles is
 the figure that the workload run of the testbench prints and checks on every beat. The eigen unit,
-the blend and the gain product are four, two and one cycles deeper than planned, because the
-first routed layout missed the period in their reciprocal steps and multipliers. That leaves
-3 cycles of the 48-cycle limit.
+the blend and the gain product are six, two and one cycles deeper than planned, because routed
+layouts missed the period in their reciprocal steps, squarers, orientation products and
+multipliers. That leaves one cycle of the 48-cycle limit.
 
 Gaps
 ~~~~
@@ -629,9 +629,9 @@ therefore adds a delay at the axi_clk root matched to the measured insertion del
 hold repair handles the rest. Each SRAM clock pin sits on the same leaf buffer as its landing
 register.
 
-The trunk between the clock ports and the leaf gates toggles in every cycle of a frame, blanking
-included, so its power does not fall with the pixel rate and sets the floor of the partial-load
-figure. After routing, the ECO stage gives every trunk buffer that drives only buffers and gates
+The trunk between the clock ports and the activity gate toggles in every cycle, and the trunk
+below the gate in every cycle of a line and of its drain, so its power falls with the pixel rate
+only as far as the gate closes. After routing, the ECO stage gives every trunk buffer that drives only buffers and gates
 the sg13g2_buf_8 in place of the tree builder's sg13g2_buf_16. It also gives a leaf whose clock
 pins exceed 135 ps at the typical corner (against the limit of 150 ps) a buffer for each run of
 loads within 200 um, because a stage whose registers spread along the data path can leave one
@@ -650,10 +650,14 @@ SCE on scan_en.
    * - Gate
      - Enable
    * - Activity gate (``unit_clk``)
-     - Cuts ``pixel_path`` and ``line_store`` when no frame is in flight. The enable is registered
-       beside the gate, rises at the first pixel of a frame early enough that nothing is lost,
-       changes only at frame boundaries, and falls only after the last beat has left the output
-       register. The input port register is never gated
+     - Cuts ``pixel_path``, both line stores and most of ``stream_in`` whenever no line is in
+       flight, in horizontal blanking as well as between frames. The enable is registered beside
+       the gate and rises on any valid beat at the input pins, so the gate is open at the edge that
+       processes the beat that the port register has taken. It falls only after the last beat of
+       a line has left the output register and every stage valid, line-store access and
+       gradient-store read-ahead of the line is done. Within a line, and through the two flush
+       lines, it stays open. The input port register, the blanking counter and the line timer
+       of ``stream_in`` run on the free clock, because they must count through blanking
    * - Pipeline stage
      - The stage's incoming valid. The register loads on that valid
    * - State held across gaps
@@ -827,6 +831,23 @@ review finding or a failing test. The changes since the freeze are listed below.
      - Sign-off timing of routed run 006 missed setup at the slow corner by 0.330 ns from
        ``s_axil_araddr`` to the read data register, and by up to 0.035 ns from the write decode
        to three gain-byte clock-gate enables, after the 9.2 ns input budget
+   * - The eigen unit takes 22 cycles in place of 20, so K is 47 in place of 45. The squarer's
+       cross products are registered before their sum (stage 4), and each orientation
+       product registers the multiple of dn that its digit selects one stage before the sum
+     - Sign-off timing of routed run 012 missed setup at the slow corner by 0.100 ns from
+       ``s2_scaled_d`` to ``s3_cross`` (7.52 ns of logic and wire in the stage). The 20 worst
+       endpoints of that run also held 7.61 ns in the orientation product stages (slack
+       +0.050 ns), above the 7.3 ns that a stage can hold after the clock tree and extraction.
+       The gain product (7.35 ns, slack +0.215 ns) was left as it is, so that one cycle of the
+       latency limit stays free
+   * - The activity gate also closes in horizontal blanking. It wakes on any valid beat at the
+       pins, and ``stream_in`` keeps it open only while a line is in flight at its input, the
+       flush lines run or its queue and window stages hold a column. The blanking counter and
+       the line timer move to the free clock. Output, status and cycle counts are unchanged
+     - Partial-load power of routed run 012 was 64.8% of full load against the limit of 65%.
+       The gate stayed open through every horizontal blanking (1,783 of 3,703 cycles of a
+       1080p30 line), so the trunk below it toggled at full rate. In the partial run of the
+       testbench the gate is now open in 23,118 of 41,409 cycles, against 35,195 before
 
 ::
 

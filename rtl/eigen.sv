@@ -2,7 +2,7 @@
 
 module eigen #(
   parameter int EIGEN_BITS = 12,
-  parameter int LATENCY    = 20
+  parameter int LATENCY    = 22
 ) (
   input  logic                         clk,
   input  logic                         unit_clk,
@@ -21,7 +21,7 @@ module eigen #(
 );
 
   localparam int E             = EIGEN_BITS;
-  localparam int STAGES        = 20;
+  localparam int STAGES        = 22;
   localparam int ROOT_BITS     = E + 1;
   localparam int EXTRA_BITS    = (E % 2 == 0) ? 2 : 1;
   localparam int QUOTIENT_BITS = E + 2 + EXTRA_BITS;
@@ -166,7 +166,8 @@ module eigen #(
   logic signed [E+1:0] s3_en;
   logic [2*E-1:0]      s3_outer_d;
   logic [2*E-1:0]      s3_outer_e;
-  logic [E:0]          s3_cross;
+  logic [E:0]          s3_cross_d;
+  logic [E:0]          s3_cross_e;
   logic [E+1:0]        s3_correction;
   logic [E:0]          s3_total;
   logic [E+2:0]        s3_total_triple;
@@ -208,32 +209,43 @@ module eigen #(
     s3_en           <= rounded_e[E+2:1];
     s3_outer_d      <= {(2*(E-HALF))'(high_d * high_d), (2*HALF)'(low_d * low_d)};
     s3_outer_e      <= {(2*(E-HALF))'(high_e * high_e), (2*HALF)'(low_e * low_e)};
-    s3_cross        <= (E+1)'(high_d * low_d) + (E+1)'(high_e * low_e);
+    s3_cross_d      <= (E+1)'(high_d * low_d);
+    s3_cross_e      <= (E+1)'(high_e * low_e);
     s3_correction   <= (E+2)'(correction_d) + (E+2)'(correction_e);
     s3_total        <= total_normalised;
     s3_total_triple <= (E+3)'({total_normalised, 1'b0}) + (E+3)'(total_normalised);
   end
 
-  // Stage 4: sum of squares
-  logic [2*ROOT_BITS-1:0] s4_radicand;
+  // Stage 4: add the halves of both squares
+  // The cross products and their sum take one stage each, because the squarer and the sum
+  // in one cycle missed setup at the slow corner on extracted routes.
+  logic [2*ROOT_BITS-1:0] s4_outer;
+  logic [E:0]             s4_cross;
 
   always_ff @(posedge stage_clk[4]) begin
-    s4_radicand <= (2*ROOT_BITS)'(s3_outer_d) + (2*ROOT_BITS)'(s3_outer_e) +
-                   ((2*ROOT_BITS)'(s3_cross) << (HALF + 1)) + (2*ROOT_BITS)'(s3_correction);
+    s4_outer <= (2*ROOT_BITS)'(s3_outer_d) + (2*ROOT_BITS)'(s3_outer_e) + (2*ROOT_BITS)'(s3_correction);
+    s4_cross <= s3_cross_d + s3_cross_e;
   end
 
-  // Stages 5 to 11: square root of dn^2 + en^2
-  logic [2*ROOT_BITS-1:0] radicand_pipe  [4:11];
-  logic [ROOT_BITS-1:0]   root_pipe      [4:11];
-  logic [ROOT_BITS:0]     remainder_pipe [4:11];
+  // Stage 5: sum of squares
+  logic [2*ROOT_BITS-1:0] s5_radicand;
 
-  logic                   s11_round_up;
+  always_ff @(posedge stage_clk[5]) begin
+    s5_radicand <= s4_outer + ((2*ROOT_BITS)'(s4_cross) << (HALF + 1));
+  end
 
-  assign radicand_pipe[4]  = s4_radicand;
-  assign root_pipe[4]      = '0;
-  assign remainder_pipe[4] = '0;
+  // Stages 6 to 12: square root of dn^2 + en^2
+  logic [2*ROOT_BITS-1:0] radicand_pipe  [5:12];
+  logic [ROOT_BITS-1:0]   root_pipe      [5:12];
+  logic [ROOT_BITS:0]     remainder_pipe [5:12];
 
-  for (genvar k = 5; k <= 11; k++) begin : root_stage
+  logic                   s12_round_up;
+
+  assign radicand_pipe[5]  = s5_radicand;
+  assign root_pipe[5]      = '0;
+  assign remainder_pipe[5] = '0;
+
+  for (genvar k = 6; k <= 12; k++) begin : root_stage
     logic [2*ROOT_BITS-1:0] radicand;
     logic [ROOT_BITS-1:0]   root;
     logic [ROOT_BITS:0]     remainder;
@@ -242,8 +254,8 @@ module eigen #(
 
     square_root_steps #(
       .ROOT_BITS (ROOT_BITS),
-      .FIRST     (root_done(k - 6)),
-      .COUNT     (root_done(k - 5) - root_done(k - 6))
+      .FIRST     (root_done(k - 7)),
+      .COUNT     (root_done(k - 6) - root_done(k - 7))
     ) u_steps (
       .radicand      (radicand_pipe[k-1]),
       .root_in       (root_pipe[k-1]),
@@ -263,28 +275,28 @@ module eigen #(
     assign remainder_pipe[k] = remainder;
 
     // decide the root rounding in the last root stage
-    if (k == 11) begin : round
+    if (k == 12) begin : round
       always_ff @(posedge stage_clk[k]) begin
-        s11_round_up <= next_remainder > (ROOT_BITS+1)'(next_root);
+        s12_round_up <= next_remainder > (ROOT_BITS+1)'(next_root);
       end
     end
   end
 
-  // Stages 4 to 11: reciprocal of the total.
+  // Stages 4 to 12: reciprocal of the total.
   // Each divider forms floor(2^(2E+1+EXTRA_BITS) / divisor), an even number of quotient bits,
   // from the remainder 2^(E-1). rdiv(2^(2E+1), divisor) is that quotient shifted right by
   // EXTRA_BITS plus the next lower bit, which the multipliers add as one more partial product.
-  logic [E:0]               total_divisor_pipe   [3:11];
-  logic [E+2:0]             total_triple_pipe    [3:11];
-  logic [E:0]               total_remainder_pipe [3:11];
-  logic [QUOTIENT_BITS-1:0] total_quotient_pipe  [3:11];
+  logic [E:0]               total_divisor_pipe   [3:12];
+  logic [E+2:0]             total_triple_pipe    [3:12];
+  logic [E:0]               total_remainder_pipe [3:12];
+  logic [QUOTIENT_BITS-1:0] total_quotient_pipe  [3:12];
 
   assign total_divisor_pipe[3]   = s3_total;
   assign total_triple_pipe[3]    = s3_total_triple;
   assign total_remainder_pipe[3] = (E+1)'(2 ** (E - 1));
   assign total_quotient_pipe[3]  = '0;
 
-  for (genvar n = 0; n < 8; n++) begin : total_stage
+  for (genvar n = 0; n < 9; n++) begin : total_stage
     logic [E:0]               divisor;
     logic [E+2:0]             triple;
     logic [E:0]               remainder;
@@ -327,11 +339,11 @@ module eigen #(
     assign total_quotient_pipe[n+4]  = quotient;
   end
 
-  // Stage 12: round the root and take the first reciprocal digit
-  logic [E:0]               s12_root;
-  logic [E+2:0]             s12_root_triple;
-  logic [E:0]               s12_remainder;
-  logic [QUOTIENT_BITS-1:0] s12_quotient;
+  // Stage 13: round the root and take the first reciprocal digit
+  logic [E:0]               s13_root;
+  logic [E+2:0]             s13_root_triple;
+  logic [E:0]               s13_remainder;
+  logic [QUOTIENT_BITS-1:0] s13_quotient;
 
   logic [E:0]   root_floor;
   logic         round_up;
@@ -341,8 +353,8 @@ module eigen #(
   logic [1:0]   first_digit;
   logic [E:0]   first_kept;
 
-  assign root_floor = root_pipe[11];
-  assign round_up   = s11_round_up;
+  assign root_floor = root_pipe[12];
+  assign round_up   = s12_round_up;
 
   // The first partial remainder is the constant 2^(E+1). Subtract each multiple of the
   // rounded root as one sum with the rounding bit, so that no increment sits in front.
@@ -361,23 +373,23 @@ module eigen #(
                       !first_single[E+3] ? first_single[E:0] :
                                            (E+1)'(2 ** (E + 1));
 
-  always_ff @(posedge stage_clk[12]) begin
-    s12_root        <= root_floor + (E+1)'(round_up);
-    s12_root_triple <= (E+3)'(root_floor) + (E+3)'({root_floor, 1'b0}) + (E+3)'({round_up, round_up});
-    s12_remainder   <= first_kept;
-    s12_quotient    <= QUOTIENT_BITS'(first_digit);
+  always_ff @(posedge stage_clk[13]) begin
+    s13_root        <= root_floor + (E+1)'(round_up);
+    s13_root_triple <= (E+3)'(root_floor) + (E+3)'({root_floor, 1'b0}) + (E+3)'({round_up, round_up});
+    s13_remainder   <= first_kept;
+    s13_quotient    <= QUOTIENT_BITS'(first_digit);
   end
 
-  // Stages 13 to 19: the other digits of the root reciprocal
-  logic [E:0]               root_divisor_pipe   [12:19];
-  logic [E+2:0]             root_triple_pipe    [12:19];
-  logic [E:0]               root_remainder_pipe [12:19];
-  logic [QUOTIENT_BITS-1:0] root_quotient_pipe  [12:19];
+  // Stages 14 to 20: the other digits of the root reciprocal
+  logic [E:0]               root_divisor_pipe   [13:20];
+  logic [E+2:0]             root_triple_pipe    [13:20];
+  logic [E:0]               root_remainder_pipe [13:20];
+  logic [QUOTIENT_BITS-1:0] root_quotient_pipe  [13:20];
 
-  assign root_divisor_pipe[12]   = s12_root;
-  assign root_triple_pipe[12]    = s12_root_triple;
-  assign root_remainder_pipe[12] = s12_remainder;
-  assign root_quotient_pipe[12]  = s12_quotient;
+  assign root_divisor_pipe[13]   = s13_root;
+  assign root_triple_pipe[13]    = s13_root_triple;
+  assign root_remainder_pipe[13] = s13_remainder;
+  assign root_quotient_pipe[13]  = s13_quotient;
 
   for (genvar n = 0; n < 7; n++) begin : root_divide_stage
     logic [E:0]               divisor;
@@ -393,48 +405,48 @@ module eigen #(
         .DIVISOR_BITS (E + 1),
         .COUNT        (1)
       ) u_steps (
-        .divisor        (root_divisor_pipe[n+12]),
-        .divisor_triple (root_triple_pipe[n+12]),
-        .remainder_in   (root_remainder_pipe[n+12]),
+        .divisor        (root_divisor_pipe[n+13]),
+        .divisor_triple (root_triple_pipe[n+13]),
+        .remainder_in   (root_remainder_pipe[n+13]),
         .remainder_out  (next_remainder),
         .digits         (digit)
       );
 
-      always_ff @(posedge stage_clk[n+13]) begin
+      always_ff @(posedge stage_clk[n+14]) begin
         remainder <= next_remainder;
-        quotient  <= QUOTIENT_BITS'({root_quotient_pipe[n+12], digit});
+        quotient  <= QUOTIENT_BITS'({root_quotient_pipe[n+13], digit});
       end
     end else begin : hold
-      always_ff @(posedge stage_clk[n+13]) begin
-        remainder <= root_remainder_pipe[n+12];
-        quotient  <= root_quotient_pipe[n+12];
+      always_ff @(posedge stage_clk[n+14]) begin
+        remainder <= root_remainder_pipe[n+13];
+        quotient  <= root_quotient_pipe[n+13];
       end
     end
 
-    always_ff @(posedge stage_clk[n+13]) begin
-      divisor <= root_divisor_pipe[n+12];
-      triple  <= root_triple_pipe[n+12];
+    always_ff @(posedge stage_clk[n+14]) begin
+      divisor <= root_divisor_pipe[n+13];
+      triple  <= root_triple_pipe[n+13];
     end
 
-    assign root_divisor_pipe[n+13]   = divisor;
-    assign root_triple_pipe[n+13]    = triple;
-    assign root_remainder_pipe[n+13] = remainder;
-    assign root_quotient_pipe[n+13]  = quotient;
+    assign root_divisor_pipe[n+14]   = divisor;
+    assign root_triple_pipe[n+14]    = triple;
+    assign root_remainder_pipe[n+14] = remainder;
+    assign root_quotient_pipe[n+14]  = quotient;
   end
 
   // Delay lines to the stages that use them
   logic [19:0]              trace_pipe          [1:STAGES];
-  logic signed [E+1:0]      dn_pipe             [3:19];
-  logic signed [E+1:0]      en_pipe             [3:19];
-  logic [QUOTIENT_BITS-1:0] total_quotient_late [11:12];
-  logic signed [5:0]        shift_pipe          [2:14];
-  logic                     total_zero_pipe     [2:14];
-  logic                     flat_pipe           [2:19];
+  logic signed [E+1:0]      dn_pipe             [3:21];
+  logic signed [E+1:0]      en_pipe             [3:21];
+  logic [QUOTIENT_BITS-1:0] total_quotient_late [12:13];
+  logic signed [5:0]        shift_pipe          [2:15];
+  logic                     total_zero_pipe     [2:15];
+  logic                     flat_pipe           [2:21];
 
   assign trace_pipe[1]           = s1_trace;
   assign dn_pipe[3]              = s3_dn;
   assign en_pipe[3]              = s3_en;
-  assign total_quotient_late[11] = total_quotient_pipe[11];
+  assign total_quotient_late[12] = total_quotient_pipe[12];
   assign shift_pipe[2]           = s2_shift_difference;
   assign total_zero_pipe[2]      = s2_total_zero;
   assign flat_pipe[2]            = s2_flat;
@@ -448,7 +460,7 @@ module eigen #(
 
     assign trace_pipe[k] = trace_delayed;
 
-    if (k >= 3 && k <= 19) begin : flat_stage
+    if (k >= 3 && k <= 21) begin : flat_stage
       logic flat_delayed;
 
       always_ff @(posedge stage_clk[k]) begin
@@ -458,7 +470,7 @@ module eigen #(
       assign flat_pipe[k] = flat_delayed;
     end
 
-    if (k >= 3 && k <= 14) begin : shift_stage
+    if (k >= 3 && k <= 15) begin : shift_stage
       logic signed [5:0] shift_delayed;
       logic              total_zero_delayed;
 
@@ -471,7 +483,7 @@ module eigen #(
       assign total_zero_pipe[k] = total_zero_delayed;
     end
 
-    if (k >= 4 && k <= 19) begin : orientation_stage
+    if (k >= 4 && k <= 21) begin : orientation_stage
       logic signed [E+1:0] dn_delayed;
       logic signed [E+1:0] en_delayed;
 
@@ -484,7 +496,7 @@ module eigen #(
       assign en_pipe[k] = en_delayed;
     end
 
-    if (k == 12) begin : quotient_stage
+    if (k == 13) begin : quotient_stage
       logic [QUOTIENT_BITS-1:0] quotient_delayed;
 
       always_ff @(posedge stage_clk[k]) begin
@@ -495,61 +507,61 @@ module eigen #(
     end
   end
 
-  // Stage 13: coherence product in three parts
-  logic [E+PART_BITS+1:0] s13_coherence_low;
-  logic [E+PART_BITS:0]   s13_coherence_middle;
-  logic [E+TOP_BITS:0]    s13_coherence_high;
+  // Stage 14: coherence product in three parts
+  logic [E+PART_BITS+1:0] s14_coherence_low;
+  logic [E+PART_BITS:0]   s14_coherence_middle;
+  logic [E+TOP_BITS:0]    s14_coherence_high;
 
   logic [INVERSE_BITS-1:0] total_inverse;
   logic                    total_round;
   logic [E:0]              rounded_root;
 
-  assign total_inverse = total_quotient_late[12][QUOTIENT_BITS-1:EXTRA_BITS];
-  assign total_round   = total_quotient_late[12][EXTRA_BITS-1];
-  assign rounded_root  = root_divisor_pipe[12];
-
-  always_ff @(posedge stage_clk[13]) begin
-    s13_coherence_low    <= rounded_root * total_inverse[PART_BITS-1:0] +
-                            (E+PART_BITS+2)'(total_round ? rounded_root : '0);
-    s13_coherence_middle <= rounded_root * total_inverse[2*PART_BITS-1:PART_BITS];
-    s13_coherence_high   <= rounded_root * total_inverse[INVERSE_BITS-1:2*PART_BITS];
-  end
-
-  // Stage 14: coherence product
-  logic [2*E+3:0] s14_coherence_product;
+  assign total_inverse = total_quotient_late[13][QUOTIENT_BITS-1:EXTRA_BITS];
+  assign total_round   = total_quotient_late[13][EXTRA_BITS-1];
+  assign rounded_root  = root_divisor_pipe[13];
 
   always_ff @(posedge stage_clk[14]) begin
-    s14_coherence_product <= ((2*E+4)'(s13_coherence_high) << (2 * PART_BITS)) +
-                             ((2*E+4)'(s13_coherence_middle) << PART_BITS) +
-                             (2*E+4)'(s13_coherence_low);
+    s14_coherence_low    <= rounded_root * total_inverse[PART_BITS-1:0] +
+                            (E+PART_BITS+2)'(total_round ? rounded_root : '0);
+    s14_coherence_middle <= rounded_root * total_inverse[2*PART_BITS-1:PART_BITS];
+    s14_coherence_high   <= rounded_root * total_inverse[INVERSE_BITS-1:2*PART_BITS];
   end
 
-  // Stage 15: scale the coherence back by both normalisations and saturate
-  logic [E-1:0] s15_coherence;
+  // Stage 15: coherence product
+  logic [2*E+3:0] s15_coherence_product;
+
+  always_ff @(posedge stage_clk[15]) begin
+    s15_coherence_product <= ((2*E+4)'(s14_coherence_high) << (2 * PART_BITS)) +
+                             ((2*E+4)'(s14_coherence_middle) << PART_BITS) +
+                             (2*E+4)'(s14_coherence_low);
+  end
+
+  // Stage 16: scale the coherence back by both normalisations and saturate
+  logic [E-1:0] s16_coherence;
 
   logic [E+3:0] coherence_scaled;
   logic [E+3:0] coherence_rounded;
 
   // drop E bits and the shift difference, then round
-  assign coherence_scaled  = s14_coherence_product[2*E+3:E] >> shift_pipe[14][4:0];
+  assign coherence_scaled  = s15_coherence_product[2*E+3:E] >> shift_pipe[15][4:0];
   assign coherence_rounded = (coherence_scaled + 1'b1) >> 1;
 
   // A negative shift difference means the root exceeds the total, which saturates.
-  always_ff @(posedge stage_clk[15]) begin
-    if (flat_pipe[14] || total_zero_pipe[14]) begin
-      s15_coherence <= '0;
-    end else if (shift_pipe[14] < 0 || coherence_rounded > (E+4)'(2 ** E - 1)) begin
-      s15_coherence <= '1;
+  always_ff @(posedge stage_clk[16]) begin
+    if (flat_pipe[15] || total_zero_pipe[15]) begin
+      s16_coherence <= '0;
+    end else if (shift_pipe[15] < 0 || coherence_rounded > (E+4)'(2 ** E - 1)) begin
+      s16_coherence <= '1;
     end else begin
-      s15_coherence <= coherence_rounded[E-1:0];
+      s16_coherence <= coherence_rounded[E-1:0];
     end
   end
 
-  logic [E-1:0] coherence_pipe [15:STAGES];
+  logic [E-1:0] coherence_pipe [16:STAGES];
 
-  assign coherence_pipe[15] = s15_coherence;
+  assign coherence_pipe[16] = s16_coherence;
 
-  for (genvar k = 16; k <= STAGES; k++) begin : coherence_delay
+  for (genvar k = 17; k <= STAGES; k++) begin : coherence_delay
     logic [E-1:0] coherence_delayed;
 
     always_ff @(posedge stage_clk[k]) begin
@@ -559,28 +571,30 @@ module eigen #(
     assign coherence_pipe[k] = coherence_delayed;
   end
 
-  // Stages 13 to 19: orientation products, one digit behind the divider.
+  // Stages 14 to 21: orientation products, two stages behind the divider.
   // Every digit but the last is taken in as it is formed: product = 4 product + digit * dn.
-  // Only the low LOW_BITS are added. The upper bits are chosen from their value plus or minus
-  // one, so the carry chain stays short.
-  logic signed [PRODUCT_BITS-1:0] cos_pipe        [12:19];
-  logic signed [PRODUCT_BITS-1:0] sin_pipe        [12:19];
-  logic signed [E+3:0]            cos_triple_pipe [12:18];
-  logic signed [E+3:0]            sin_triple_pipe [12:18];
+  // The multiple of dn that a digit selects is registered a stage ahead of its sum, because
+  // the digit's fan-out and the add in one cycle missed setup at the slow corner. Only the low
+  // LOW_BITS are added. The upper bits are chosen from their value plus or minus one, so the
+  // carry chain stays short.
+  logic signed [PRODUCT_BITS-1:0] cos_pipe        [14:21];
+  logic signed [PRODUCT_BITS-1:0] sin_pipe        [14:21];
+  logic signed [E+3:0]            cos_triple_pipe [13:19];
+  logic signed [E+3:0]            sin_triple_pipe [13:19];
 
-  assign cos_pipe[12] = '0;
-  assign sin_pipe[12] = '0;
+  assign cos_pipe[14] = '0;
+  assign sin_pipe[14] = '0;
 
-  logic signed [E+3:0] s12_cos_triple;
-  logic signed [E+3:0] s12_sin_triple;
+  logic signed [E+3:0] s13_cos_triple;
+  logic signed [E+3:0] s13_sin_triple;
 
-  always_ff @(posedge stage_clk[12]) begin
-    s12_cos_triple <= (E+4)'(dn_pipe[11]) + ((E+4)'(dn_pipe[11]) <<< 1);
-    s12_sin_triple <= (E+4)'(en_pipe[11]) + ((E+4)'(en_pipe[11]) <<< 1);
+  always_ff @(posedge stage_clk[13]) begin
+    s13_cos_triple <= (E+4)'(dn_pipe[12]) + ((E+4)'(dn_pipe[12]) <<< 1);
+    s13_sin_triple <= (E+4)'(en_pipe[12]) + ((E+4)'(en_pipe[12]) <<< 1);
   end
 
-  assign cos_triple_pipe[12] = s12_cos_triple;
-  assign sin_triple_pipe[12] = s12_sin_triple;
+  assign cos_triple_pipe[13] = s13_cos_triple;
+  assign sin_triple_pipe[13] = s13_sin_triple;
 
   // add a multiple into the low bits and pick the upper bits
   function automatic logic signed [PRODUCT_BITS-1:0] accumulate(
@@ -609,8 +623,10 @@ module eigen #(
       logic [1:0]          digit;
       logic signed [E+3:0] cos_multiple;
       logic signed [E+3:0] sin_multiple;
+      logic signed [E+3:0] cos_multiple_q;
+      logic signed [E+3:0] sin_multiple_q;
 
-      assign digit = root_quotient_pipe[n+12][1:0];
+      assign digit = root_quotient_pipe[n+13][1:0];
 
       always_comb begin
         case (digit)
@@ -619,28 +635,33 @@ module eigen #(
             sin_multiple = '0;
           end
           2'd1: begin
-            cos_multiple = (E+4)'(dn_pipe[n+12]);
-            sin_multiple = (E+4)'(en_pipe[n+12]);
+            cos_multiple = (E+4)'(dn_pipe[n+13]);
+            sin_multiple = (E+4)'(en_pipe[n+13]);
           end
           2'd2: begin
-            cos_multiple = (E+4)'(dn_pipe[n+12]) <<< 1;
-            sin_multiple = (E+4)'(en_pipe[n+12]) <<< 1;
+            cos_multiple = (E+4)'(dn_pipe[n+13]) <<< 1;
+            sin_multiple = (E+4)'(en_pipe[n+13]) <<< 1;
           end
           default: begin
-            cos_multiple = cos_triple_pipe[n+12];
-            sin_multiple = sin_triple_pipe[n+12];
+            cos_multiple = cos_triple_pipe[n+13];
+            sin_multiple = sin_triple_pipe[n+13];
           end
         endcase
       end
 
-      always_ff @(posedge stage_clk[n+13]) begin
-        cos_sum <= accumulate(cos_pipe[n+12], cos_multiple);
-        sin_sum <= accumulate(sin_pipe[n+12], sin_multiple);
+      always_ff @(posedge stage_clk[n+14]) begin
+        cos_multiple_q <= cos_multiple;
+        sin_multiple_q <= sin_multiple;
+      end
+
+      always_ff @(posedge stage_clk[n+15]) begin
+        cos_sum <= accumulate(cos_pipe[n+14], cos_multiple_q);
+        sin_sum <= accumulate(sin_pipe[n+14], sin_multiple_q);
       end
     end else begin : hold
-      always_ff @(posedge stage_clk[n+13]) begin
-        cos_sum <= cos_pipe[n+12];
-        sin_sum <= sin_pipe[n+12];
+      always_ff @(posedge stage_clk[n+15]) begin
+        cos_sum <= cos_pipe[n+14];
+        sin_sum <= sin_pipe[n+14];
       end
     end
 
@@ -648,20 +669,20 @@ module eigen #(
       logic signed [E+3:0] cos_triple;
       logic signed [E+3:0] sin_triple;
 
-      always_ff @(posedge stage_clk[n+13]) begin
-        cos_triple <= cos_triple_pipe[n+12];
-        sin_triple <= sin_triple_pipe[n+12];
+      always_ff @(posedge stage_clk[n+14]) begin
+        cos_triple <= cos_triple_pipe[n+13];
+        sin_triple <= sin_triple_pipe[n+13];
       end
 
-      assign cos_triple_pipe[n+13] = cos_triple;
-      assign sin_triple_pipe[n+13] = sin_triple;
+      assign cos_triple_pipe[n+14] = cos_triple;
+      assign sin_triple_pipe[n+14] = sin_triple;
     end
 
-    assign cos_pipe[n+13] = cos_sum;
-    assign sin_pipe[n+13] = sin_sum;
+    assign cos_pipe[n+15] = cos_sum;
+    assign sin_pipe[n+15] = sin_sum;
   end
 
-  // Stage 20: last digit, rounding and saturation.
+  // Stage 22: last digit, rounding and saturation.
   // The inverse is the quotient without its EXTRA_BITS low bits, and the next bit rounds it,
   // so the last digit d adds (d >> 1) dn for two extra bits and ((d >> 1) + d[0]) dn for one.
   logic [1:0]                     last_digit;
@@ -671,26 +692,29 @@ module eigen #(
   logic signed [PRODUCT_BITS-1:0] cos_product;
   logic signed [PRODUCT_BITS-1:0] sin_product;
 
-  assign last_digit = root_quotient_pipe[19][1:0];
+  always_ff @(posedge stage_clk[21]) begin
+    last_digit <= root_quotient_pipe[20][1:0];
+  end
+
   assign half       = PRODUCT_BITS'(2 ** (E + 1));
 
   if (EXTRA_BITS == 2) begin : two_extra
-    assign cos_last = last_digit[1] ? PRODUCT_BITS'(dn_pipe[19]) + half : half;
-    assign sin_last = last_digit[1] ? PRODUCT_BITS'(en_pipe[19]) + half : half;
+    assign cos_last = last_digit[1] ? PRODUCT_BITS'(dn_pipe[21]) + half : half;
+    assign sin_last = last_digit[1] ? PRODUCT_BITS'(en_pipe[21]) + half : half;
   end else begin : one_extra
-    assign cos_last = (last_digit == 2'd3) ? (PRODUCT_BITS'(dn_pipe[19]) <<< 1) + half :
-                      (last_digit != 2'd0) ? PRODUCT_BITS'(dn_pipe[19]) + half :
+    assign cos_last = (last_digit == 2'd3) ? (PRODUCT_BITS'(dn_pipe[21]) <<< 1) + half :
+                      (last_digit != 2'd0) ? PRODUCT_BITS'(dn_pipe[21]) + half :
                                              half;
-    assign sin_last = (last_digit == 2'd3) ? (PRODUCT_BITS'(en_pipe[19]) <<< 1) + half :
-                      (last_digit != 2'd0) ? PRODUCT_BITS'(en_pipe[19]) + half :
+    assign sin_last = (last_digit == 2'd3) ? (PRODUCT_BITS'(en_pipe[21]) <<< 1) + half :
+                      (last_digit != 2'd0) ? PRODUCT_BITS'(en_pipe[21]) + half :
                                              half;
   end
 
-  assign cos_product = (cos_pipe[19] <<< (2 - EXTRA_BITS)) + cos_last;
-  assign sin_product = (sin_pipe[19] <<< (2 - EXTRA_BITS)) + sin_last;
+  assign cos_product = (cos_pipe[21] <<< (2 - EXTRA_BITS)) + cos_last;
+  assign sin_product = (sin_pipe[21] <<< (2 - EXTRA_BITS)) + sin_last;
 
-  always_ff @(posedge stage_clk[20]) begin
-    if (flat_pipe[19]) begin
+  always_ff @(posedge stage_clk[22]) begin
+    if (flat_pipe[21]) begin
       cos2 <= '0;
       sin2 <= '0;
     end else begin

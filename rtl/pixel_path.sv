@@ -34,7 +34,7 @@ module pixel_path #(
   localparam int COLUMN_STAGES   = 2;
   localparam int GRADIENT_STAGES = 5;
   localparam int BANK_STAGES     = 2;
-  localparam int EIGEN_LATENCY   = 20;
+  localparam int EIGEN_LATENCY   = 22;
   localparam int BLEND_STAGES    = 9;
   localparam int OUTPUT_STAGES   = 3;
   localparam int DELAY_STAGES    = GRADIENT_STAGES + EIGEN_LATENCY - BANK_STAGES;

@@ -61,6 +61,7 @@ module sharpen #(
   logic         line_error_event;
   logic         frame_error_event;
   logic         stream_busy;
+  logic         stream_active;
   logic         pixel_busy;
 
   logic         store_read;
@@ -105,9 +106,10 @@ module sharpen #(
   assign s_axis_luma_tready = core_reset_n;
 
   // Activity gate
-  // Wake on a start of frame at the pins, so that the gate is already open at the edge
-  // after the port register takes the beat. The port register runs on the free clock.
-  assign unit_wake = (s_axis_luma_tvalid & s_axis_luma_tuser) | stream_busy | pixel_busy;
+  // Wake on any beat at the pins, so that the gate is already open at the edge after the
+  // port register takes it. The port register runs on the free clock. The gate closes in
+  // horizontal blanking once the line has drained, and the next line's first beat opens it.
+  assign unit_wake = s_axis_luma_tvalid | stream_active | pixel_busy;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -194,7 +196,8 @@ module sharpen #(
     .frame_start       (frame_start),
     .line_error_event  (line_error_event),
     .frame_error_event (frame_error_event),
-    .busy              (stream_busy)
+    .busy              (stream_busy),
+    .active            (stream_active)
   );
 
   // Luma line store

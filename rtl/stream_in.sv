@@ -37,7 +37,8 @@ module stream_in (
   output logic        frame_start,
   output logic        line_error_event,
   output logic        frame_error_event,
-  output logic        busy
+  output logic        busy,
+  output logic        active
 );
 
   typedef enum logic [1:0] {
@@ -309,18 +310,30 @@ module stream_in (
     end
   end
 
-  // Position and timing counters
+  // Position counters
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       column      <= 11'd0;
       row         <= 11'd0;
-      since_tlast <= 5'd31;
-      line_timer  <= 16'd0;
       line_period <= 16'd0;
     end else begin
       column <= column_next;
       row    <= row_next;
 
+      if (load_period && !start) begin
+        line_period <= line_timer;
+      end
+    end
+  end
+
+  // Blanking and line timers
+  // These count through horizontal blanking, when the activity gate may be closed, so they
+  // run on the free clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_tlast <= 5'd31;
+      line_timer  <= 16'd0;
+    end else begin
       if (accept && beat_last) begin
         since_tlast <= 5'd1;
       end else if (since_tlast != 5'd31) begin
@@ -331,10 +344,6 @@ module stream_in (
         line_timer <= 16'd1;
       end else if (line_timer != 16'hFFFF) begin
         line_timer <= line_timer + 16'd1;
-      end
-
-      if (load_period && !start) begin
-        line_period <= line_timer;
       end
     end
   end
@@ -523,5 +532,17 @@ module stream_in (
              || stage2_flags.shift
              || stage1_flags.abandon
              || stage2_flags.abandon;
+
+  // Between the lines of a frame the column count is 0, and the activity gate may close once
+  // the line has drained.
+  assign active = (state == FRAME && column != 11'd0)
+               || state == FLUSH
+               || push
+               || head_valid
+               || present_tail
+               || stage1_flags.shift
+               || stage2_flags.shift
+               || stage1_flags.abandon
+               || stage2_flags.abandon;
 
 endmodule

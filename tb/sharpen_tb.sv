@@ -29,6 +29,7 @@ module sharpen_tb;
   localparam int AXI_TIMEOUT = 64;
   localparam int RESET_CYCLES = 8;
   localparam int COPY_CYCLES = 40;
+  localparam int FIXED_LATENCY = 47;
   localparam int FAILURE_REPORTS = 40;
   localparam int MISMATCH_REPORTS = 8;
 
@@ -1394,6 +1395,8 @@ module sharpen_tb;
       if (latency_samples == 0) fail("no beat to measure the fixed latency on");
       else if (latency_min != latency_max) fail($sformatf("fixed latency varies from %0d to %0d cycles", latency_min, latency_max));
       else if (latency_max > 48) fail($sformatf("fixed latency is %0d cycles, the limit is 48", latency_max));
+      else if (latency_max != FIXED_LATENCY)
+        fail($sformatf("fixed latency is %0d cycles, the specification gives %0d", latency_max, FIXED_LATENCY));
       if (test_name == "workload" && latency_samples > 0) $display("FIGURE fixed_latency_cycles %0d", latency_max);
       $display("[%s] fixed latency %0d to %0d cycles over %0d beats, line period %0d", test_name, latency_min, latency_max,
                latency_samples, line_period);

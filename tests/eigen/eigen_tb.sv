@@ -7,7 +7,7 @@ module eigen_tb #(
 );
 
   localparam int E           = EIGEN_BITS;
-  localparam int LATENCY     = 20;
+  localparam int LATENCY     = 22;
   localparam int MAX_VECTORS = 16384;
 
   logic                clk = 1'b0;

@@ -1006,7 +1006,7 @@ the targets.
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
-The mutation check passes, but three mutants of the drawn set survive the bench. None of them
+The mutation check passes, but four mutants of the drawn set survive the bench. None of them
 changes an output beat.
 
 .. list-table::
@@ -1016,11 +1016,16 @@ changes an output beat.
    * - Mutant
      - Finding
    * - gradient_store, the lane compare ``lane == 2'd1`` of the read inverted in bit 0
-     - No bench run shows a difference. It has not been analysed further, so it stays listed as
-       a weakness of the bench
+     - The read of the next word moves from lane 1 to lane 0. At the lane 0 edge the lane 0
+       registers take the landing word and the macro starts the read, and the landing register
+       changes only at the next edge, so both versions pass the same words. This is shown by
+       reasoning, not by a proof, and stays listed as a weakness of the bench
    * - sram_512x64, the clock-gate enable ``enable | read_done`` stuck at 1
      - The gate stays open, which costs power only. The macro enable still qualifies every
        access, so the output is unchanged, and only the power figures can see it
+   * - sharpen, the activity wake ``s_axis_luma_tvalid | stream_active`` stuck at 1
+     - The activity gate stays open, which costs power only. No port shows it, and only the
+       partial-load and idle power figures can see it
    * - gradient_tensor, the saturation value ``8'sh80`` below -128 changed
      - Equivalent. The rounded Sobel sum is at least -16,320, so after the shift by 7 it never
        falls below -128 and that arm is never taken. A Yosys SAT proof with every flop as a free

@@ -105,10 +105,15 @@ estimate_parasitics -placement
 repair_design -match_cell_footprint
 
 # Repair setup and hold with the built tree
-# Extracted wiring at sign-off reads about 0.3 ns slower and moves SRAM input hold by
-# about 0.15 ns, so both repairs keep those margins.
+# Extracted wiring at sign-off reads about 0.3 ns slower, so setup keeps that margin. Hold
+# moves at extraction mainly at the SRAM inputs (about 0.15 ns), so only the macro clock pins
+# get the extra 0.10 ns, as hold uncertainty for this repair alone; every other endpoint keeps
+# 0.05 ns, and the ECO stage repairs hold again on the extracted routes.
 estimate_parasitics -placement
-repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.15 -repair_tns 100 -match_cell_footprint
+set macro_clock_pins [get_pins -hierarchical */u_macro/A_CLK]
+set_clock_uncertainty -hold 0.15 $macro_clock_pins
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.05 -repair_tns 100 -match_cell_footprint
+unset_clock_uncertainty -hold $macro_clock_pins
 global_connect
 detailed_placement
 check_placement -verbose

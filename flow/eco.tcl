@@ -4,10 +4,9 @@ set ::clock_tree_built 1
 load_stage 6_route
 set block [ord::get_db_block]
 
-# Restore the kit's via resistances before extraction
-# The platform's wire settings give each via about 2 ohms for placement estimates, and
-# extraction keeps that value. The tech LEF gives 20 ohms (22 for Cont, 4 and 2.2 for the
-# top vias, none for Via3, which is taken as its neighbours).
+# Set the kit's via resistances before extraction
+# Extraction takes them from the database. The tech LEF gives 20 ohms (22 for Cont, 4 and
+# 2.2 for the top vias, none for Via3, which is taken as its neighbours).
 foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
@@ -165,10 +164,57 @@ foreach leaf [dict keys $leaves] {
   incr split
 }
 
-# Repair capacitance and slew, then setup and hold on the extracted routes
+# Upsize the drivers of slew and capacitance misses on the extracted routes
+# repair_design works only from estimated parasitics and changes nothing here (EST-0027),
+# so each driver of a pin over its limit takes the next drive strength of its cell.
+proc upsize_limit_drivers {} {
+  set upsized 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [utl::teeStringEnd]
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+.*\(VIOLATED\)\s*$} $line -> name]} {
+        set net [get_nets -of_objects [get_pins $name]]
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+          dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+      }
+    }
+    if {[dict size $drivers] == 0} {
+      break
+    }
+    foreach name [dict keys $drivers] {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(sg13g2_.*_)([0-9]+)$} $master -> family size]} {
+        puts "eco: no larger cell for $name ($master)"
+        continue
+      }
+      set larger ""
+      foreach candidate {2 4 8 16} {
+        if {$candidate > $size && [llength [get_lib_cells -quiet */$family$candidate]]} {
+          set larger $family$candidate
+          break
+        }
+      }
+      if {$larger eq ""} {
+        puts "eco: no larger cell for $name ($master)"
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+      puts "eco: $name $master -> $larger"
+      incr upsized
+    }
+  }
+  puts "eco: $upsized drivers upsized for slew and capacitance"
+}
+
+# Repair slew and capacitance, then setup and hold on the extracted routes
 # A hold margin of 0.03 ns was used up between the flow and sign-off before, so the
 # margin here is 0.06 ns.
-repair_design -match_cell_footprint
+upsize_limit_drivers
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin 0.06 -match_cell_footprint
 

@@ -4,8 +4,10 @@ load_stage 4_1_global
 estimate_parasitics -placement
 
 # Buffer every port, then repair slew, capacitance and fanout
+# Slew keeps a 40% margin, because the SRAM data inputs, 300 um from their gather registers,
+# read 0.76 ns at extraction where placement estimated 0.50 against the limit of 0.595.
 buffer_ports
-repair_design -match_cell_footprint
+repair_design -slew_margin 40 -match_cell_footprint
 
 # Legalise
 detailed_placement

@@ -47,18 +47,39 @@ proc output_net {inst pin} {
 }
 
 # Sort flops along vertical stripes, alternately up and down, from west to east
+# Within a stripe, the flops behind one clock gate stay together, ordered by their mean
+# position, so that most shift paths join two flops on one leaf and need no hold buffer.
 proc serpentine {flops stripe} {
-  set keyed {}
+  set entries {}
+  set sums {}
   foreach inst $flops {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set column [expr {$x / $stripe}]
     set along [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $along [$inst getName] $inst]
+    set clock [[$inst findITerm CLK] getNet]
+    set group "$column [expr {$clock eq "NULL" ? "" : [$clock getName]}]"
+    dict lappend sums $group $along
+    lappend entries [list $column $group $along [$inst getName] $inst]
   }
-  set sorted [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
-  return [lmap entry $sorted {lindex $entry 3}]
+
+  # Order each stripe by group mean, then along the stripe
+  set means {}
+  dict for {group members} $sums {
+    dict set means $group [expr {double([tcl::mathop::+ {*}$members]) / [llength $members]}]
+  }
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry column group along name inst
+    lappend keyed [list $column [dict get $means $group] $group $along $name $inst]
+  }
+  set sorted [lsort -index 4 $keyed]
+  set sorted [lsort -integer -index 3 $sorted]
+  set sorted [lsort -index 2 $sorted]
+  set sorted [lsort -real -index 1 $sorted]
+  set sorted [lsort -integer -index 0 $sorted]
+  return [lmap entry $sorted {lindex $entry 5}]
 }
 
 # Remove the cells that drove only a released port, back to the tie cell

@@ -27,8 +27,28 @@ proc load_stage {name} {
 proc apply_settings {} {
   global platform
   source $platform/setRC.tcl
+  fit_wire_rc
   set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
   read_constraints
+}
+
+# Set the wire estimates from the kit's extraction
+# The platform's figures give Metal2 to Metal5 up to six times the resistance of the extraction
+# rules (0.44 ohm/um) and vias a tenth of the tech LEF's, and the global-route timing of run 012
+# read 0.77 ns worse than sign-off extraction. Resistance here is the rules' value, via
+# resistance the tech LEF's, and capacitance a fit of the extracted nets of run 012 to the
+# layer lengths that the estimate uses, scaled like sign-off's max RC at slow and min RC at fast.
+proc fit_wire_rc {} {
+  foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
+    foreach {layer capacitance} {Metal2 1.05e-4 Metal3 1.48e-4 Metal4 1.25e-4 Metal5 1.66e-4} {
+      set_layer_rc -corner $corner -layer $layer -resistance 4.4e-4 -capacitance [expr {$capacitance * $scale}]
+    }
+    set_wire_rc -corner $corner -signal -resistance 8.8e-4 -capacitance [expr {1.55e-4 * $scale}]
+    set_wire_rc -corner $corner -clock -resistance 1.0e-3 -capacitance [expr {1.56e-4 * $scale}]
+  }
+  foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
+    set_layer_rc -via $via -resistance [expr {$ohms * 1e-3}]
+  }
 }
 
 # Read the flow constraints, failing on any warning

@@ -110,7 +110,13 @@ repair_design -match_cell_footprint
 # get the extra 0.10 ns, as hold uncertainty for this repair alone; every other endpoint keeps
 # 0.05 ns, and the ECO stage repairs hold again on the extracted routes.
 estimate_parasitics -placement
-set macro_clock_pins [get_pins -hierarchical */u_macro/A_CLK]
+set macro_clock_pins {}
+foreach macro [get_cells *u_macro] {
+  lappend macro_clock_pins [get_pins [get_full_name $macro]/A_CLK]
+}
+if {[llength $macro_clock_pins] != 6} {
+  error "cts: found [llength $macro_clock_pins] SRAM clock pins, not 6"
+}
 set_clock_uncertainty -hold 0.15 $macro_clock_pins
 repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.05 -repair_tns 100 -match_cell_footprint
 unset_clock_uncertainty -hold $macro_clock_pins

@@ -9,10 +9,9 @@ write_verilog $build/7_final.v
 save_stage 7_final
 save_layout_image 7_final
 
-# Restore the kit's via resistances before extraction
-# The platform's wire settings give each via about 2 ohms for placement estimates, and
-# extraction keeps that value. The tech LEF gives 20 ohms (22 for Cont, 4 and 2.2 for the
-# top vias, none for Via3, which is taken as its neighbours).
+# Set the kit's via resistances before extraction
+# Extraction takes them from the database. The tech LEF gives 20 ohms (22 for Cont, 4 and
+# 2.2 for the top vias, none for Via3, which is taken as its neighbours).
 foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }

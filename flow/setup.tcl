@@ -34,13 +34,14 @@ proc apply_settings {} {
 
 # Set the wire estimates from the kit's extraction
 # The platform's figures give Metal2 to Metal5 up to six times the resistance of the extraction
-# rules (0.44 ohm/um) and vias a tenth of the tech LEF's, and the global-route timing of run 012
-# read 0.77 ns worse than sign-off extraction. Resistance here is the rules' value, via
-# resistance the tech LEF's, and capacitance a fit of the extracted nets of run 012 to the
-# layer lengths that the estimate uses, scaled like sign-off's max RC at slow and min RC at fast.
+# rules (0.44 ohm/um) and vias a tenth of the tech LEF's, and on run 012's routed database the
+# global-route estimate read the worst slack 0.44 ns below extraction. Resistance here is the
+# rules' value, via resistance the tech LEF's, and capacitance a fit of the extracted nets on
+# the 900 worst paths of run 012 to the layer lengths that the estimate uses, scaled like
+# sign-off's max RC at slow and min RC at fast.
 proc fit_wire_rc {} {
   foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
-    foreach {layer capacitance} {Metal2 1.05e-4 Metal3 1.48e-4 Metal4 1.25e-4 Metal5 1.66e-4} {
+    foreach {layer capacitance} {Metal2 1.03e-4 Metal3 1.54e-4 Metal4 1.48e-4 Metal5 1.77e-4} {
       set_layer_rc -corner $corner -layer $layer -resistance 4.4e-4 -capacitance [expr {$capacitance * $scale}]
     }
     set_wire_rc -corner $corner -signal -resistance 8.8e-4 -capacitance [expr {1.55e-4 * $scale}]

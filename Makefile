@@ -180,20 +180,7 @@ scan-sim:
 xcheck:
 	scripts/four_state_sim.sh
 
-# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF, SDC
-HANDOFF := $(BUILD_DIR)/handoff
-HANDOFF_CORNERS := slow typ fast
-
-.PHONY: handoff signoff
-
-$(HANDOFF)/sharpen_%.lib: $(BUILD_DIR)/7_final.odb $(FLOW_DIR)/handoff.tcl
-	@mkdir -p $(HANDOFF)
-	CORNER=$* $(OPENROAD) $(FLOW_DIR)/handoff.tcl 2>&1 | tee $(LOGS)/handoff_$*.log
-
-handoff: $(BUILD_DIR)/7_final.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sharpen_$(corner).lib)
-	cp $(BUILD_DIR)/7_final.gds $(HANDOFF)/sharpen.gds
-	cp $(SDC_FILE) $(SHIFT_SDC_FILE) $(HANDOFF)/
-	ls -l $(HANDOFF)
+.PHONY: signoff
 
 # Sign-off: rebuild to GDS, then run the sign-off command in both modes and, beside it, the
 # project's own checks. Every check runs even when another fails, and the target fails if
@@ -237,3 +224,6 @@ isolation:
 utilization:
 	@mkdir -p $(LOGS)
 	ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl 2>&1 | tee $(LOGS)/utilization.log
+
+# Hand-off views
+include flow/handoff.mk

@@ -187,10 +187,13 @@ xcheck:
 # any did.
 OWN_CHECKS := scan-sim xcheck power gated-flops isolation utilization
 
+# Give SIGNOFF_FLAGS="--release --record" for a release, which also rewrites runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD_DIR)/7_final.gds
 	@mkdir -p $(LOGS)
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/sharpen > $(LOGS)/signoff.log 2>&1 & \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/sharpen > $(LOGS)/signoff.log 2>&1 & \
 	signoff_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check NUM_THREADS=2 || failed="$$failed $$check"; \

@@ -212,11 +212,12 @@ proc upsize_limit_drivers {} {
 }
 
 # Repair slew and capacitance, then setup and hold on the extracted routes
-# A hold margin of 0.03 ns was used up between the flow and sign-off before, so the
-# margin here is 0.06 ns.
+# Routing every net again below moves the extracted slack. It took 0.12 ns of setup from an
+# eigen path and 0.10 ns of hold from an SRAM wrapper flop in one run, and 0.18 ns of setup
+# in another, so setup is repaired to 0.20 ns and hold to 0.15 ns here.
 upsize_limit_drivers
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
-repair_timing -hold -hold_margin 0.06 -match_cell_footprint
+repair_timing -setup -setup_margin 0.20 -repair_tns 100 -match_cell_footprint
+repair_timing -hold -hold_margin 0.15 -match_cell_footprint
 
 # Legalise the new and resized cells only
 set locked {}

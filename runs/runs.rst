@@ -98,3 +98,21 @@ standard cells and macros.
      - 0
      - DRC deck not run, 0 router violations, 0 antenna
      - 60.2%
+   * - 014
+     - eigen unit of 22 cycles (K 47), activity gate closed in blanking, fitted wire estimates, clean checkout
+     - GDS, ``make signoff``
+     - -0.056 (sign-off)
+     - -0.197 (sign-off)
+     - -0.035 (sign-off)
+     - 0
+     - 0 (DRC deck), 0 router violations, 0 antenna
+     - 60.2%
+   * - 015
+     - run 014 with ECO margins of 0.20 ns (setup) and 0.15 ns (hold)
+     - GDS, ``make signoff`` from run 014's routed database
+     - +0.030 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - see runs/014_closure.rst, 0 router violations, 1 antenna net
+     - 61.4%

@@ -160,6 +160,42 @@ clock tree on the same placement with sg13g2_buf_4 as the sink buffer used 140,1
 cells against 145,257, because the tree builder kept sg13g2_buf_16 for its 2,851 wire-segment
 buffers, so it was not taken.
 
+Hand-off views of run 015
+-------------------------
+
+``make handoff RUN=015`` wrote every view from run 015's final database, and MANIFEST gives the
+run, commit ced11a6 and the checksum of each. The LEF check read the written abstract::
+
+    lef: size: SIZE 3680 BY 920: PASS
+    lef: signal pin shapes by edge: west 148, east 19, north 0, south 0, inside 0: PASS
+    lef: signal pin layers: Metal3: PASS
+    lef: supply pin layers: TopMetal1: PASS
+    lef: obstruction layers: Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1: PASS
+    lef: TopMetal2: free: PASS
+
+``make handoff-compare`` timed each model and the block with the same constraints (figures in ns,
+the difference is model minus block; the checks compare the port's required and arrival times in
+the tool's own sign)::
+
+    corner ports     check     block    model model-block
+    slow  luma in   setup     6.132    6.413   +0.281
+    slow  luma in   hold     -2.765   -2.527   +0.238
+    slow  luma out  setup    -1.073   -1.072   +0.001
+    slow  AXI in    setup     5.785    6.142   +0.357
+    slow  AXI in    hold     -3.114   -2.892   +0.222
+    slow  AXI out   setup     2.233    2.233   +0.000
+    typ   luma in   setup     5.721    5.897   +0.176
+    typ   AXI in    setup     6.372    6.589   +0.217
+    fast  luma in   setup     5.497    5.616   +0.119
+    fast  luma in   hold     -1.322   -1.219   +0.103
+    fast  AXI in    setup     6.673    6.814   +0.141
+    fast  AXI in    hold     -1.337   -1.244   +0.093
+
+Clock-to-output agrees within 1 ps at every corner, and the input checks of the models are
+optimistic by up to 0.36 ns, which the integration notes tell the chip to keep as margin. The
+paths between the two clocks leave 0.147 ns (core_clk to axi_clk) and 0.237 ns (axi_clk to
+core_clk) of hold at the fast corner, the port skew that functional mode tolerates.
+
 What was not done
 -----------------
 

@@ -173,6 +173,10 @@ run, commit ced11a6 and the checksum of each. The LEF check read the written abs
     lef: obstruction layers: Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1: PASS
     lef: TopMetal2: free: PASS
 
+The LEF check was seen to fail on a copy of run 012's abstract with a wrong size, a pin on the
+north edge and a TopMetal2 obstruction, and the SDC check on an SDC that names a register the
+netlist does not have.
+
 ``make handoff-compare`` timed each model and the block with the same constraints (figures in ns,
 the difference is model minus block; the checks compare the port's required and arrival times in
 the tool's own sign)::

@@ -1,3 +1,4 @@
+# Hand-off view rules
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 ifndef COMMIT
 COMMIT := $(shell git rev-parse --short HEAD)

@@ -204,6 +204,8 @@ What was not done
 -----------------
 
 Run 015 is not a run from an empty build/: it reused run 014's databases up to routing, whose
-stamps match commit ced11a6. The release run (``--release``) was not made. The antenna net and
+stamps match commit ced11a6. Its DRC deck had not finished when this record was written, so
+DRC stands on run 014's GDS only, and runs/signoff.csv still holds run 012's figures, because the
+``--record`` run writes the file only at its end. The release run (``--release``) was not made. The antenna net and
 utilization stay open in signoff/pending. The hold cells that the 0.15 ns ECO margin added were
 not classified.

@@ -114,5 +114,5 @@ standard cells and macros.
      - 0
      - +0.073 (sign-off)
      - 0
-     - see runs/014_closure.rst, 0 router violations, 1 antenna net
+     - DRC deck not finished, 0 router violations, 1 antenna net
      - 61.4%

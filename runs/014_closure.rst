@@ -97,14 +97,19 @@ reports::
     shift fast_1p32V_m40C setup +9.619  core_rst_n -> s_axis_luma_tready
     shift fast_1p32V_m40C hold  +0.073  gradient_flush2_reg -> u_gradient_store.u_g0.read_done_reg
 
-Setup and hold are met in both modes at every corner, and the SRAM input slew is met. One net
-breaks an antenna rule::
+Setup and hold are met in both modes at every corner, and the SRAM input slew is met. The DRC
+deck passed on run 015's GDS in 5,491 s, as did LVS. One net breaks an antenna rule::
 
     FAIL  antenna  u_pixel_path.u_gradient_tensor.gy[0] on Metal2 at hold12640/A (ratio 217.81, at most 200.00)
 
 The ECO's antenna loop found 17 nets after its reroute, fixed 16 in its first round, and left
 this one through its other two rounds. The pending rows of the checkout (setup and SRAM slew)
-no longer fail, so the run also fails on them, and they are removed in the commit after it.
+no longer fail, so the run also fails on them, and they are removed in the commit after it::
+
+    SIGNOFF FAIL sharpen (not signed off): 26 passed; failed: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The run wrote its figures to runs/signoff.csv (``--record``): setup slack +0.0299 ns, hold slack
++0.0728 ns, power 119.16 mW in sign-off's own workload simulation, 2.79 m of wire.
 
 Own checks
 ----------
@@ -204,8 +209,6 @@ What was not done
 -----------------
 
 Run 015 is not a run from an empty build/: it reused run 014's databases up to routing, whose
-stamps match commit ced11a6. Its DRC deck had not finished when this record was written, so
-DRC stands on run 014's GDS only, and runs/signoff.csv still holds run 012's figures, because the
-``--record`` run writes the file only at its end. The release run (``--release``) was not made. The antenna net and
+stamps match commit ced11a6. The release run (``--release``) was not made. The antenna net and
 utilization stay open in signoff/pending. The hold cells that the 0.15 ns ECO margin added were
 not classified.

@@ -114,5 +114,5 @@ standard cells and macros.
      - 0
      - +0.073 (sign-off)
      - 0
-     - DRC deck not finished, 0 router violations, 1 antenna net
+     - 0 (DRC deck), 0 router violations, 1 antenna net
      - 61.4%

@@ -16,8 +16,9 @@ every corner with extracted max and min RC parasitics, and every power, clock-ga
 scan and four-state target. Two items are open: one net breaks an antenna rule (ratio 218
 against 200), and the routed utilization is 61.4% against the 53% that set the outline (58%
 allowed). Run 014, the last whole `make signoff` from an empty build/, passed the DRC deck and
-LVS on its GDS and missed setup by 0.056 ns and hold by 0.035 ns. Run 015 passed LVS, and its
-DRC deck had not finished when this was written. signoff/pending lists the
+LVS on its GDS and missed setup by 0.056 ns and hold by 0.035 ns. Run 015 passes the DRC deck
+and LVS too, and its sign-off verdict is SIGNOFF FAIL on the antenna net alone, beside the two
+pending rows that it cleared. signoff/pending lists the
 open items with their figures, and runs/014_closure.rst gives both runs.
 
 ## Targets and results
@@ -40,7 +41,7 @@ open items with their figures, and runs/014_closure.rst gives both runs.
 | Operand isolation | at most 10% of the textured toggle rate | steering inputs 0.02%, gain inputs 0.03% (RTL simulation) | 015, ced11a6 |
 | Static IR drop | at most 3% per rail | 0.14% (1.7 mV) on each rail (sign-off, workload power) | 015, ced11a6 |
 | Scan | eight chains, all flops | eight chains of 1,120 or 1,121 flops, shift simulation passes on the routed netlist | 015, ced11a6 |
-| DRC | no violation | 0 on run 014's GDS; the deck had not finished on run 015's GDS | 014, e9792f1 |
+| DRC | no violation | 0 (DRC deck on the GDS) | 015, ced11a6 |
 | Antenna | no violation | 1 net at ratio 217.8 against 200 | 015, ced11a6 |
 | Sign-off | SIGNOFF PASS | not reached: antenna and utilization open | 015, ced11a6 |
 

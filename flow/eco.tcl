@@ -259,10 +259,12 @@ puts "eco: wires of $cleared nets cleared"
 global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
 detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
 
-# Repair antennas on the new routes, in three rounds at most
+# Repair antennas on the new routes, in four rounds at most
+# Diodes go in with a 20% ratio margin, because a plain repair left one Metal2 net at a
+# ratio of 218 after three rounds, each reroute moving its wire again.
 set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas sg13g2_antennanp
+while {[check_antennas] && $round < 4} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
   global_connect
   detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
   incr round

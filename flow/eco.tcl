@@ -259,12 +259,94 @@ puts "eco: wires of $cleared nets cleared"
 global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
 detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
 
+# Buffer the gate pins that still break the antenna rule
+# A diode that the legaliser moves away from its gate is joined to the net elsewhere, and the
+# gate's own Metal2 piece keeps its ratio. The pin gets an sg13g2_buf_2 beside it instead,
+# whose input has twice the gate area of a delay cell's, and the net is routed again.
+proc buffer_antenna_gates {report} {
+  global block
+  set pins {}
+  set pin ""
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  close $file
+
+  set terms {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {$name in $pins} {
+        lappend terms $iterm
+      }
+    }
+  }
+  if {[llength $terms] != [llength $pins]} {
+    error "eco: found [llength $terms] of the [llength $pins] antenna pins in $report"
+  }
+
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set added {}
+  foreach iterm $terms {
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$net getSigType] eq "CLOCK"} {
+      puts "eco: antenna pin [$inst getName] on [$net getName] left to the diode repair"
+      continue
+    }
+    set index [llength $added]
+    set buffer [odb::dbInst_create $block $master antenna_buffer_$index]
+    set output [odb::dbNet_create $block antenna_net_$index]
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend added $buffer
+    puts "eco: [$inst getName]/[[$iterm getMTerm] getName] on [$net getName] buffered by antenna_buffer_$index"
+  }
+  return $added
+}
+
 # Repair antennas on the new routes, in four rounds at most
-# Diodes go in with a 20% ratio margin, because a plain repair left one Metal2 net at a
-# ratio of 218 after three rounds, each reroute moving its wire again.
+# Diodes go in first with a 20% ratio margin. Gates that still break the rule after that
+# are buffered, because three rounds of diodes left one Metal2 piece at a ratio of 218.
 set round 0
-while {[check_antennas] && $round < 4} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+while {[check_antennas -report_file $build/reports/6_eco_antenna_$round.rpt] && $round < 4} {
+  if {$round == 0} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  } else {
+    global_route -start_incremental
+    set added [buffer_antenna_gates $build/reports/6_eco_antenna_$round.rpt]
+    if {[llength $added] == 0} {
+      global_route -end_incremental
+      repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+    } else {
+      global_connect
+      set locked {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+      detailed_placement
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      global_route -end_incremental
+    }
+  }
   global_connect
   detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
   incr round

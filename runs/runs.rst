@@ -116,3 +116,21 @@ standard cells and macros.
      - 0
      - 0 (DRC deck), 0 router violations, 1 antenna net
      - 61.4%
+   * - 016
+     - run 015's netlist, ECO diodes with a 20% ratio margin, clean checkout
+     - GDS, ``make signoff``
+     - +0.030 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (DRC deck), 0 router violations, 1 antenna net
+     - 61.4%
+   * - 017
+     - run 016 with the ECO buffering the last antenna gate
+     - GDS, ``make signoff`` from run 016's routed database
+     - +0.030 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (DRC deck), 0 router violations, 0 antenna
+     - 61.4%

@@ -10,8 +10,8 @@ sharpen,exceptions,12
 sharpen,hold_slack_ns,0.072837
 sharpen,max_delays_ns,38.333
 sharpen,period_ns,8.333
-sharpen,power_mw,119.156
+sharpen,power_mw,119.155
 sharpen,setup_slack_ns,0.029886
 sharpen,synth_cells,32365
 sharpen,timed_endpoints,40370
-sharpen,wire_length_um,2.78987e+06
+sharpen,wire_length_um,2.78986e+06

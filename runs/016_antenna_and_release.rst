@@ -167,9 +167,10 @@ Utilization
 
 The routed utilization stays over its limit, and the row in signoff/pending keeps it. The clock
 tree is the largest part of the growth from placement, 143,354 um2 of clock cells after the tree
-(3,708 cells, 3,065 of them sg13g2_buf_16). The tree builder's own choice of buffer for the wire
-segments of the tree is the largest item, so a third attempt gave it a smaller one
-(``-tree_buf``), and a fourth the same for the sink clusters too. Both were built on run 016's
+(3,708 cells, 3,065 of them sg13g2_buf_16). The tree builder chooses sg13g2_buf_16 for the
+segments of the tree's wires and for its sink clusters, so a third attempt gave it sg13g2_buf_4
+for the wire segments (``-tree_buf``, which changed 1,630 of them), and a fourth the same for the
+sink clusters too. Both were built on run 016's
 placement in a scratch folder at 4 threads and compared after the clock-tree stage:
 
 .. list-table::

@@ -248,6 +248,23 @@ writes from run 017's database equals the one in the integration notes row by ro
 arrivals that the hand-off SDC counts from are those of run 015 (core_clk 3.775 and 1.598 ns,
 axi_clk 3.781 and 1.585 ns at slow and fast).
 
+To find the cause of the optimistic input checks, the block and model sessions of
+``make handoff-compare`` were run again at the slow and fast corners on run 017's views, with the
+four ``set_timing_derate`` lines removed from compare.sdc in both. Every port group then gives the
+same slack in both sessions, within 1 ps::
+
+    corner ports     check     block    model
+    slow  luma in   setup     6.413    6.413
+    slow  luma in   hold     -2.527   -2.527
+    slow  AXI in    setup     6.142    6.142
+    slow  AXI in    hold     -2.892   -2.892
+    fast  luma in   setup     5.616    5.616
+    fast  AXI in    setup     6.814    6.814
+
+The model's slacks equal those that it gives with the derates, so the timer derates the model's
+delay arcs but not its setup and hold arcs, and the difference is the 5% on the block's own input
+paths and clock tree. The integration notes give this cause.
+
 What was not done
 -----------------
 

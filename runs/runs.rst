@@ -134,3 +134,12 @@ standard cells and macros.
      - 0
      - 0 (DRC deck), 0 router violations, 0 antenna
      - 61.4%
+   * - 018
+     - commit 92be747 (the design and flow of run 017), clean checkout, release 1.0
+     - GDS, ``make signoff``, ``--release``, ``make handoff``
+     - +0.030 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (DRC deck), 0 router violations, 0 antenna
+     - 61.4%

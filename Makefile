@@ -26,11 +26,16 @@ CTS_CLUSTER_SIZE ?= 8
 CTS_CLUSTER_DIAMETER ?= 60
 CTS_BUF_DISTANCE ?= 100
 
+# Utilization of the placed design, which set the outline at RTL freeze, and its tolerance
+UTILIZATION_TARGET := 53
+UTILIZATION_TOLERANCE := 2
+
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
 export EIGEN_BITS NUM_THREADS BUILD_DIR FLOW_HOME PLATFORM_DIR FLOW_DIR SDC_FILE SHIFT_SDC_FILE
 export DIE_WIDTH DIE_HEIGHT CORE_INSET MACRO_GAP PLACE_DENSITY SCAN_STRIPE
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE RTL_FILES
+export UTILIZATION_TARGET UTILIZATION_TOLERANCE
 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 LOGS := $(BUILD_DIR)/logs
@@ -204,7 +209,7 @@ signoff: $(BUILD_DIR)/7_final.gds
 	echo "signoff: all checks passed"
 
 # Power ratios, clock gating, operand isolation and utilization
-# These read the final database. Set FINAL_ODB to check another stage, for example
+# These read the final database, and utilization also the placed one. Set FINAL_ODB to check another stage, for example
 # build/sharpen/4_place.odb, and the power figures then rest on placement estimates.
 FINAL_ODB ?= $(BUILD_DIR)/7_final.odb
 POWER_DIR ?= $(BUILD_DIR)/power
@@ -224,9 +229,12 @@ isolation:
 	@mkdir -p $(LOGS)
 	WORK_DIR=$(ISOLATION_DIR) scripts/isolation_toggles.sh 2>&1 | tee $(LOGS)/isolation.log
 
+# The placed database is judged, and the routed one is shown beside it.
+PLACED_ODB ?= $(BUILD_DIR)/4_place.odb
+
 utilization:
 	@mkdir -p $(LOGS)
-	ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl 2>&1 | tee $(LOGS)/utilization.log
+	PLACED_ODB=$(PLACED_ODB) ROUTED_ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl 2>&1 | tee $(LOGS)/utilization.log
 
 # Hand-off views
 include flow/handoff.mk

@@ -808,8 +808,14 @@ ring around the core (16.8 um at the sides, 18.9 um at the top and bottom).
    * - Central channel, 882.2 - 2 * 191.34
      - about 500 um
 
-Clock-tree and hold buffers come on top of the placed area, so the routed utilization is a few
-points above 53%.
+Utilization is judged on the placed design, after placement repair and before the clock tree,
+because that is the figure that set the outline. It must lie within 2 points of 53%. Two points are
+64,000 um2, 8% of the placed cell area at the freeze, which leaves room for the RTL changes since
+the freeze that have a reason (the two eigen stages alone added 549 flops of 63.5 um2, about one
+point) and for placement repair. The CI floorplan check holds the globally placed design to the same
+figure and tolerance. Clock-tree, hold and antenna cells come on top of the placed area, so the
+routed utilization is several points higher. The utilization check prints it beside the placed
+figure, with the area that each kind of cell adds after placement, and does not judge it.
 
 RTL freeze
 ~~~~~~~~~~
@@ -996,8 +1002,10 @@ drop, DRC and LVS. The project's own scripts cover the rest.
      - A pattern shifted through every chain of the final netlist arrives intact
    * - Four-state check
      - A short Icarus simulation in which no control output is unknown after reset
+   * - Utilization
+     - The placed design within 2 points of 53%, with the routed figure shown beside it
    * - Floorplan and scan (CI)
-     - Utilization near 53%, keep-outs, pin sides, macro orientation and edge, eight balanced
+     - Utilization within 2 points of 53%, keep-outs, pin sides, macro orientation and edge, eight balanced
        chains with chain 7 and its latch in order, routing layers
 
 The measured figures are recorded in ``runs/`` for each run, and the README compares them with

@@ -1,7 +1,7 @@
 # Floorplan and scan check
 set odb_file $::env(ODB)
-set utilization_target 53.0
-set utilization_tolerance 5.0
+set utilization_target $::env(UTILIZATION_TARGET)
+set utilization_tolerance $::env(UTILIZATION_TOLERANCE)
 set chain_count 8
 set chain_spread 4
 set failures 0
@@ -41,11 +41,15 @@ foreach inst [$block getInsts] {
 }
 
 # Check utilization
+# Count cells as the utilization check of the sign-off run does, without fill, decap and taps.
 puts "check: utilization"
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set cell_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP" || [string match sg13g2_decap_* [$master getName]]} {
+    continue
+  }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set macro_area 0.0

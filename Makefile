@@ -174,7 +174,7 @@ ci-function:
 ci-early: $(BUILD_DIR)/4_1_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_1_global.odb -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/ci-early
 
-ci: ci-model ci-function flow-ci ci-early
+ci: ci-model ci-function gate-activity gate-activity-mutants flow-ci ci-early
 
 # Scan shift through every chain, and the four-state check after reset
 .PHONY: scan-sim xcheck
@@ -190,7 +190,7 @@ xcheck:
 # Sign-off: rebuild to GDS, then run the sign-off command in both modes and, beside it, the
 # project's own checks. Every check runs even when another fails, and the target fails if
 # any did.
-OWN_CHECKS := scan-sim xcheck power gated-flops isolation utilization
+OWN_CHECKS := scan-sim xcheck power gated-flops isolation utilization gate-activity gate-activity-mutants
 
 # Give SIGNOFF_FLAGS="--release --record" for a release, which also rewrites runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -235,6 +235,20 @@ PLACED_ODB ?= $(BUILD_DIR)/4_place.odb
 utilization:
 	@mkdir -p $(LOGS)
 	PLACED_ODB=$(PLACED_ODB) ROUTED_ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl 2>&1 | tee $(LOGS)/utilization.log
+
+# Clock gate activity on the RTL, and the two gate mutants that it must reject
+# The sign-off bench may not look inside the design, so a top of its own runs the bench.
+GATES_DIR ?= $(BUILD_DIR)/gates
+
+.PHONY: gate-activity gate-activity-mutants
+
+gate-activity:
+	@mkdir -p $(LOGS)
+	WORK_DIR=$(GATES_DIR) NUM_THREADS=2 scripts/gate_activity.sh 2>&1 | tee $(LOGS)/gate_activity.log
+
+gate-activity-mutants:
+	@mkdir -p $(LOGS)
+	WORK_DIR=$(GATES_DIR)/mutants MUTANTS=1 NUM_THREADS=2 scripts/gate_activity.sh 2>&1 | tee $(LOGS)/gate_activity_mutants.log
 
 # Hand-off views
 include flow/handoff.mk

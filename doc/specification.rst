@@ -674,6 +674,20 @@ SCE on scan_en.
 The valid, TUSER, TLAST and abandon flags of each stage run on the free clock with a reset, so no
 stage can freeze with its valid set. At least 90% of the flops must sit behind a gate.
 
+The gating is checked on the RTL from the ports and the gated clocks, in the idle, partial and
+gaps runs. An output beat belongs to the rising edge that launched it, and an input beat to the
+edge that takes it.
+
+- The activity gate passes no edge from the release of core_rst_n until the edge that takes the
+  first input beat.
+- After every output beat with TLAST, the activity gate passes no edge from the 16th edge after
+  that beat through the edge that takes the next input beat. This holds when the input was
+  between lines as the TLAST beat left and no output beat leaves before the next input beat,
+  which leaves out the two flush lines. The RTL closes the gate from the third edge after the
+  TLAST beat, so the bound leaves 13 edges of margin.
+- An SRAM wrapper gate passes an edge exactly when A_MEN is high at that edge, or when A_MEN and
+  A_REN were both high at the previous edge.
+
 Operand isolation
 ~~~~~~~~~~~~~~~~~
 
@@ -1002,6 +1016,9 @@ drop, DRC and LVS. The project's own scripts cover the rest.
      - A pattern shifted through every chain of the final netlist arrives intact
    * - Four-state check
      - A short Icarus simulation in which no control output is unknown after reset
+   * - Gate activity
+     - The activity gate and the six SRAM wrapper gates follow the rules under Clock gating on the
+       idle, partial and gaps runs of the RTL, and the check rejects both gate mutants below
    * - Utilization
      - The placed design within 2 points of 53%, with the routed figure shown beside it
    * - Floorplan and scan (CI)
@@ -1015,7 +1032,8 @@ Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
 The mutation check passes, but four mutants of the drawn set survive the bench. None of them
-changes an output beat.
+changes an output beat. The command counts only its own bench, so they stay survivors in its
+report even where a check of the project rejects them.
 
 .. list-table::
    :header-rows: 1
@@ -1030,10 +1048,13 @@ changes an output beat.
        reasoning, not by a proof, and stays listed as a weakness of the bench
    * - sram_512x64, the clock-gate enable ``enable | read_done`` stuck at 1
      - The gate stays open, which costs power only. The macro enable still qualifies every
-       access, so the output is unchanged, and only the power figures can see it
+       access, so no port shows it, and the bench of the sign-off command may not look inside the
+       design. The gate activity check (``make gate-activity-mutants``) runs the bench in its own
+       top and rejects this mutant in the partial and gaps runs, where the gate passes edges with
+       the macro idle
    * - sharpen, the activity wake ``s_axis_luma_tvalid | stream_active`` stuck at 1
-     - The activity gate stays open, which costs power only. No port shows it, and only the
-       partial-load and idle power figures can see it
+     - The activity gate stays open, which costs power only, and no port shows it. The gate
+       activity check rejects this mutant in the idle, partial and gaps runs
    * - gradient_tensor, the saturation value ``8'sh80`` below -128 changed
      - Equivalent. The rounded Sobel sum is at least -16,320, so after the shift by 7 it never
        falls below -128 and that arm is never taken. A Yosys SAT proof with every flop as a free

@@ -174,7 +174,7 @@ ci-function:
 ci-early: $(BUILD_DIR)/4_1_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_1_global.odb -j $(NUM_THREADS) --out $(SIGNOFF_OUT)/ci-early
 
-ci: ci-model ci-function gate-activity gate-activity-mutants flow-ci ci-early
+ci: ci-model ci-function gate-activity gate-activity-mutants prove-lane flow-ci ci-early
 
 # Scan shift through every chain, and the four-state check after reset
 .PHONY: scan-sim xcheck
@@ -190,7 +190,7 @@ xcheck:
 # Sign-off: rebuild to GDS, then run the sign-off command in both modes and, beside it, the
 # project's own checks. Every check runs even when another fails, and the target fails if
 # any did.
-OWN_CHECKS := scan-sim xcheck power gated-flops isolation utilization gate-activity gate-activity-mutants
+OWN_CHECKS := scan-sim xcheck power gated-flops isolation utilization gate-activity gate-activity-mutants prove-lane
 
 # Give SIGNOFF_FLAGS="--release --record" for a release, which also rewrites runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -249,6 +249,13 @@ gate-activity:
 gate-activity-mutants:
 	@mkdir -p $(LOGS)
 	WORK_DIR=$(GATES_DIR)/mutants MUTANTS=1 NUM_THREADS=2 scripts/gate_activity.sh 2>&1 | tee $(LOGS)/gate_activity_mutants.log
+
+# Proof that the gradient store's lane-compare mutant gives the same store outputs
+.PHONY: prove-lane
+
+prove-lane:
+	@mkdir -p $(LOGS)
+	PROVE_LANE_DIR=$(BUILD_DIR)/prove_lane scripts/prove_lane.sh 2>&1 | tee $(LOGS)/prove_lane.log
 
 # Hand-off views
 include flow/handoff.mk

@@ -1019,6 +1019,9 @@ drop, DRC and LVS. The project's own scripts cover the rest.
    * - Gate activity
      - The activity gate and the six SRAM wrapper gates follow the rules under Clock gating on the
        idle, partial and gaps runs of the RTL, and the check rejects both gate mutants below
+   * - Lane proof
+     - The gradient store and its surviving lane-compare mutant give equal outputs, by
+       k-induction (section Mutants that survive)
    * - Utilization
      - The placed design within 2 points of 53%, with the routed figure shown beside it
    * - Floorplan and scan (CI)
@@ -1042,10 +1045,16 @@ report even where a check of the project rejects them.
    * - Mutant
      - Finding
    * - gradient_store, the lane compare ``lane == 2'd1`` of the read inverted in bit 0
-     - The read of the next word moves from lane 1 to lane 0. At the lane 0 edge the lane 0
-       registers take the landing word and the macro starts the read, and the landing register
-       changes only at the next edge, so both versions pass the same words. This is shown by
-       reasoning, not by a proof, and stays listed as a weakness of the bench
+     - The read of the next word moves from lane 1 to lane 0. ``make prove-lane`` proves by
+       k-induction, with every flop, latch and both memories of each version free and bound only
+       by a stated invariant, that out_middle and out_top of the store and of the mutant are equal
+       in every cycle while each line starts after the second flush column of the previous line.
+       It assumes scan_en low and W from 16 to 1,920 in steps of 4. A line that starts without
+       flush columns, as after an abandoned frame, a core reset or power-up, can make the two
+       differ in columns 0 to 3 of that line and of the next one, and the proof shows the stores
+       in step again from the third line. Those are rows 0 and 1 of a frame, which give no output
+       beat, so no port can see the mutant and the bench cannot kill it. That last step rests on
+       reading ``stream_in``, not on the proof
    * - sram_512x64, the clock-gate enable ``enable | read_done`` stuck at 1
      - The gate stays open, which costs power only. The macro enable still qualifies every
        access, so no port shows it, and the bench of the sign-off command may not look inside the

@@ -143,3 +143,12 @@ standard cells and macros.
      - 0
      - 0 (DRC deck), 0 router violations, 0 antenna
      - 61.4%
+   * - 019
+     - commit 39816fa (the design and flow of run 018), clean checkout, release 1.0.1
+     - GDS, ``make signoff``, ``--release``, ``make handoff``
+     - +0.030 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (DRC deck), 0 router violations, 0 antenna
+     - 54.4% placed, 61.4% routed

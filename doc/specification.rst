@@ -1034,8 +1034,8 @@ the targets.
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
-The mutation check passes, but four mutants of the drawn set survive the bench. None of them
-changes an output beat. The command counts only its own bench, so they stay survivors in its
+The mutation check passes, but up to four mutants of the drawn set survive the bench. None of
+them changes an output beat. The command counts only its own bench, so they stay survivors in its
 report even where a check of the project rejects them.
 
 .. list-table::

@@ -121,7 +121,7 @@ platform in `$FLOW_HOME`, and Python 3.
 | `make scan-sim xcheck power gated-flops isolation utilization gate-activity gate-activity-mutants prove-lane` | the project's own checks, one at a time |
 | `make check-floorplan ODB=...` | floorplan and scan targets on a placed database |
 
-`.ci/run` installs the Debian packages it needs and calls `make ci`, which took about 14 minutes
+`.ci/run` installs the Debian packages it needs and calls `make ci`, which took 11 to 14 minutes
 here. The full rebuild and sign-off (`make signoff`) took 3 h 34 min with 8 threads in run 019
 (2 h 1 min to the GDS, of which the ECO stage took 62 min, and the sign-off command about 1 h 33
 min after it, most of it in the extra DRC rule sets) and is not part of CI.

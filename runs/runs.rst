@@ -188,3 +188,12 @@ standard cells and macros.
      - 0
      - 0 (DRC deck), 0 router violations, 0 antenna
      - 54.4% placed, 56.7% routed
+   * - 024
+     - commit 1d2ab33 (release 1.1), limits file at the planned 32,000 cells
+     - synthesis, ``signoff run --only size``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 31,552 logic cells of at most 48,000

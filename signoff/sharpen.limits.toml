@@ -2,8 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Ceiling, twice the planned 32,000 cells
-cells = 64000
+# Planned size, about 32,000 cells
+cells = 32000
 
 [limits]
 ir_drop_pct = 3

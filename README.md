@@ -26,7 +26,7 @@ every run.
 | Item | Target | Result | Run, commit |
 |---|---|---|---|
 | Clock | core_clk 8.333 ns at slow_1p08V_125C, both modes | setup +0.185 ns, hold +0.084 ns, sign-off timing with max RC at slow and min RC at fast | 023, 1d2ab33 |
-| Size | about 32,000 cells | 32,371 standard cells after synthesis at EIGEN_BITS 12 | 023, 1d2ab33 |
+| Size | the specification's planned size of 32,000 cells, which the sign-off size check holds to 1.5 times (48,000 logic cells, buffers and ties aside) | 31,552 logic cells after synthesis at EIGEN_BITS 12 (32,365 with buffers and ties) | 024, 1d2ab33 |
 | Macros | six 512x64 SRAMs | six RM_IHPSG13_1P_512x64_c2_bm_bist, 900,614 um2 | 023, 1d2ab33 |
 | Utilization | 53% placed, which sets the outline (within 2 points) | 54.4% placed; 56.7% routed, of which the clock tree adds 1.01 and hold cells 1.25 points (outline 3,680 by 920 um, set from the 53% of run 005) | 023, 1d2ab33 |
 | Throughput | one pixel per cycle | 1,000 pixels per 1,000 cycles | 023, 1d2ab33 (bench) |
@@ -83,7 +83,8 @@ designed tree of the specification, section Clock tree (inverter trunk to eight 
 copy of each clock gate per column, levelled fan-out, axi_clk matched by structure). `make
 signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS (29 checks) with every own check passing,
 `make clock-tree` included. `signoff run signoff/sharpen.toml --release` on the same build gave
-SIGNOFF PASS (30 checks). `make handoff RUN=023` wrote the views listed under release 1.0.1 from
+SIGNOFF PASS (30 checks). Run 024 ran the size check on the same commit's netlist with the
+limits file at the planned 32,000 cells, and it passes (runs/024_size_limit.rst). `make handoff RUN=023` wrote the views listed under release 1.0.1 from
 run 023's final database, and `make handoff-compare` finds no model optimistic against the block.
 
 | Item | Run 019 | Target | Run 023 |

@@ -172,8 +172,9 @@ keep the blanking below.
      - The first pixel of the next line arrives at least 17 cycles after the previous TLAST, so
        that there are at least 16 idle cycles between them
    * - Vertical blanking
-     - The next start of frame arrives at least two line periods plus 64 cycles after the TLAST of
-       the last line
+     - The next start of frame arrives at least 2P + 64 cycles after the TLAST of the last line,
+       where P is the spacing of the first pixels of the last two lines (the specification,
+       section Flush lines)
 
 Note that the block generates two flush lines after the last line of a frame, and a beat that
 arrives before they end is dropped. With the vertical blanking above, the flush lines and the
@@ -210,8 +211,8 @@ the same latency and framing.
 
 When a frame is abandoned, the output pixels whose windows were complete still leave. If an output
 line is then open, one closing beat follows the last of them, with TDATA 0, TLAST 1 and TUSER 0.
-It leaves before any beat of the next frame. The closing beat is not a pixel, so the downstream
-must not count that line as complete.
+It leaves K - 2 cycles after the beat that abandons the frame, and so before any beat of the next
+frame. The closing beat is not a pixel, so the downstream must not count that line as complete.
 
 AXI4-Lite
 ---------
@@ -358,6 +359,28 @@ clears it, and writing 0 leaves it. GAIN entry n is used for coherence_bin n / 8
 n mod 8 (see the specification, section Steering, blend, gain and output). The reset values of the
 RO fields are those after a core reset, and the others those after an axi reset.
 
+STATUS shows a core event in every read accepted at least the number of core_clk cycles below
+after the edge that marks the event. A read accepted earlier can still show the value before it,
+depending on the phase of axi_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 50 15
+
+   * - Field and event
+     - Counted from the core_clk edge that takes
+     - Cycles
+   * - line_error or frame_error is set
+     - The beat that breaks the framing
+     - 4
+   * - busy rises, active_bypass and frame_count change
+     - The start-of-frame beat
+     - 2
+   * - busy falls, when no other frame is in flight
+     - The last output beat of the frame. In an abandoned frame, the edge K - 2 cycles after the
+       beat that abandons it, where its closing beat is taken if it has one
+     - 2
+
 Settings and the copy
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -408,14 +431,17 @@ Requests that meet
    * - Situation
      - Outcome
    * - A read and a write of one register in the same cycle
-     - The read returns the value before the write
-   * - The core sets a STATUS error bit in the axi_clk cycle in which a write of 1 clears it
-     - The set wins and the bit reads 1
+     - The read returns the value before the write. A read accepted in a later cycle returns the
+       value after the write
+   * - A write of 1 to a STATUS error bit near the beat that sets the bit
+     - A write accepted up to 3 core_clk cycles after the edge that takes the beat leaves the bit
+       set. One accepted 4 or more cycles after that edge clears it
    * - A write to a setting in the cycle in which the copy clears update
      - SLVERR, because update is still 1 in that cycle. Retry after update reads 0
-   * - A write that sets update within a few cycles of a start of frame
-     - The order is free. The copy happens at that frame or at the next one, and always copies the
-       complete set
+   * - A write (CONTROL included) and an accepted start of frame
+     - A write whose handshake is at or before the core_clk edge that takes the start-of-frame beat
+       is in that frame's copy. A later write is not, and an update that it sets is copied at the
+       next start of frame
    * - A GAIN or other settings write during a frame
      - Changes the staging register only. It applies at the first start of frame after update is
        set

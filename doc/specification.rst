@@ -538,9 +538,10 @@ When a frame is abandoned, line-store writes stop, the pipeline drains, and the 
 all beats until the next start of frame. Output rows whose input row r+2 completed, with its column
 flush cycles, leave whole. If the abandoned input row y (y >= 2) had n >= 3 pixels accepted, output
 row y-2 has its first n-2 beats and then one closing beat with TDATA 0, TLAST 1 and TUSER 0.
-Otherwise there is no closing beat. A downstream with no back-pressure therefore never merges two
-lines. The closing beat is needed because the source can stop in the middle of a line, long before
-the event that abandons the frame.
+The closing beat leaves as if the beat that abandons the frame were pixel n of row y, K - 2 cycles
+after it. Otherwise there is no closing beat. A downstream with no back-pressure therefore never
+merges two lines. The closing beat is needed because the source can stop in the middle of a line,
+long before the event that abandons the frame.
 
 Control and settings
 --------------------
@@ -550,7 +551,9 @@ core_clk shadow copies of the settings, the gain table included. At each start o
 accepted (not one dropped during the flush lines), the core copies all staging registers into the
 shadows if CONTROL.update is set, or if it is the first start of frame after a core reset. The copy
 clears update, so a frame does not use a mix of old and new settings, and you can program a whole
-set at leisure. While update is set, the settings cannot be written.
+set at leisure. The exception is the first frame after a core reset, which takes whatever is
+staged, a half-written set included. Set update once the set is complete, and it applies whole at
+the next start of frame. While update is set, the settings cannot be written.
 
 .. list-table::
    :header-rows: 1

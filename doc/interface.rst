@@ -377,8 +377,10 @@ depending on the phase of axi_clk.
      - The start-of-frame beat
      - 2
    * - busy falls, when no other frame is in flight
-     - The last output beat of the frame. In an abandoned frame, the edge K - 2 cycles after the
-       beat that abandons it, where its closing beat is taken if it has one
+     - The last output beat of the frame, or in a frame abandoned in row 2 or later the edge
+       K - 2 cycles after the beat that abandons it, whichever is later. A frame abandoned in row 0
+       or 1 has no output line, and busy can fall from the abandoning beat on, at the latest at
+       that edge
      - 2
 
 Settings and the copy
